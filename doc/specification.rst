@@ -1,0 +1,377 @@
+Specification
+=============
+
+Weaverbird-RDC is the read channel of a helical-scan data cartridge drive. A
+pair of heads reads two tracks at once. Each head's samples are equalized to
+an EPR4 target, detected by an 8-state Viterbi detector, framed and decoded
+from the 8b/10b code, checked block by block and written into ping-pong track
+buffers. Finished tracks leave in block order on an 8-bit byte bus. A pilot
+demodulator on each head measures the two neighbor-track pilot tones, and the
+tracking error goes to the drum servo over a three-wire link.
+
+The chip is built flat on IHP SG13G2 as one level, ``weaverbird``, with ten
+SRAM macros in a ring of 58 pads. The core runs at 137.5 MHz. What is seen at
+the pins and registers is given in the interface chapter. This chapter gives
+the design behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Function
+   * - ``u_core.u_channel_a``, ``u_core.u_channel_b``
+     - read_channel
+     - core_clk, afe_clk
+     - one head, the six units below
+   * - ``.u_fifo``
+     - sample_fifo
+     - afe_clk, core_clk
+     - pad capture and an 8-entry asynchronous FIFO
+   * - ``.u_equalizer``
+     - equalizer
+     - gated core_clk
+     - FIR filter of ``N_TAPS`` taps to the EPR4 target
+   * - ``.u_viterbi``
+     - viterbi
+     - gated core_clk
+     - 8-state EPR4 detector
+   * - ``.u_framer``
+     - block_framer
+     - gated core_clk
+     - comma search, code word alignment, 8b/10b decoding
+   * - ``.u_writer``
+     - block_writer
+     - gated and ungated core_clk
+     - channel control, header checks, descrambling, buffer writes
+   * - ``.u_pilot``
+     - pilot_demodulator
+     - core_clk
+     - decimation, tone correlation, difference and sum
+   * - ``u_core.u_buffer_a``, ``u_core.u_buffer_b``
+     - track_buffer
+     - core_clk
+     - four sram_256x32 and one sram_256x16 of one head, half ownership
+       and block marks
+   * - ``u_core.u_streamer``
+     - track_streamer
+     - core_clk, div2_clk
+     - drains finished halves to the byte bus
+   * - ``u_core.u_servo``
+     - servo_link
+     - core_clk, div4_clk
+     - one servo frame per pilot window
+   * - ``u_core.u_spi``
+     - spi_port
+     - spi_clk
+     - SPI mode 0 slave
+   * - ``u_core.u_registers``
+     - register_file
+     - core_clk
+     - registers, self-test start rule, interrupt
+   * - ``u_core.u_mbist``
+     - mbist_controller
+     - core_clk
+     - March C- sequencing for all ten macros
+   * - ``u_core.u_clocks``
+     - clock_reset
+     - all
+     - dividers, test clock multiplexers, reset and head-switch
+       synchronizers
+
+Clock gates (``clock_gate``, on sg13g2_slgcp_1), clock multiplexers
+(``clock_mux``, on sg13g2_mux2_2), synchronizers (``synchronizer``) and the
+memories (``sram_256x32``, ``sram_256x16``) sit behind wrapper modules.
+
+Channel pipeline
+----------------
+
+Every unit of a channel passes a valid flag with each sample, together with
+the read gate and the head-switch marker of that sample, so that the marker
+leaves each unit with the sample or bit that it came in with. A unit
+advances only on a valid input. Latencies are therefore counted in samples,
+and the number of core cycles between two samples does not matter.
+
+Pad capture and FIFO
+~~~~~~~~~~~~~~~~~~~~
+
+The sample, the read gate and the marker of each head are written on every
+rising edge of ``afe_clk`` straight from the pads into one of eight FIFO
+entries of 8 bits, so the capture edge is also the write edge. The write
+pointer crosses to ``core_clk`` in Gray code through a two-flop
+synchronizer, and the read side pops one entry per core cycle whenever the
+FIFO is not empty. The read pointer crosses back the same way. At 80 MHz the
+FIFO holds at most three entries, and it can never fill while ``afe_clk`` is
+slower than ``core_clk``. The marker bit is set on the entry written on the
+first ``afe_clk`` edge after the synchronized rising edge of
+``head_switch``. One synchronizer serves both heads, so their markers fall on
+the same sample pair.
+
+The FIFO read side stays on the ungated ``core_clk`` and keeps popping while
+its channel is disabled or in soft reset. The datapath then sees no valid
+sample, and the pilot demodulator sees every sample.
+
+Equalizer
+~~~~~~~~~
+
+The equalizer computes ``y[n] = sat8((sum c[k] x[n-k] + 64) >> 7)`` over
+``N_TAPS`` taps, with 6-bit samples and signed 10-bit coefficients. Each
+coefficient is recoded into five radix-4 Booth digits when it is written, so
+that each tap gives five partial products. The partial products of all taps
+are reduced in one carry-save tree, and one carry-propagate adder and the
+saturating round give the output. The equalizer is three pipeline stages
+deep, and ``y[n]`` leaves with the gate and marker of ``x[n]``.
+
+Viterbi detector
+~~~~~~~~~~~~~~~~
+
+The detector works on the NRZ symbols ``a`` (+1 for a code bit of 1, -1 for
+0) of the target ``1 + D - D^2 - D^3``. Its eight states are the last three
+bits, ``(b[n-1], b[n-2], b[n-3])``, and its 16 branches have the ideal
+outputs ``16 m`` with ``m = a[n] + a[n-1] - a[n-2] - a[n-3]``. The branch
+metric is ``8 m^2 - m y``, which is the squared error ``(y - 16 m)^2`` less
+``y^2`` and divided by 32, so it gives the same decisions. The path metrics
+are kept modulo a power of two wide enough that the comparison of any two of
+them is exact, so no normalization is needed. The add-compare-select
+recursion closes in one cycle. Where both paths into a state have the same
+metric, the one from the state with ``b[n-3] = 0`` is taken.
+
+Survivors are kept by register exchange, 32 bits deep. Each valid sample the
+detector emits the oldest bit of the survivor of state 0, which is the bit of
+the sample 31 samples back, with that sample's gate and marker.
+
+Framer
+~~~~~~
+
+The framer shifts the detected bits into a 10-bit window and looks for the
+K28.5 comma of either disparity on every bit while the read gate of the bit
+is high. A comma starts a new block and aligns the code words: each later
+group of ten bits is decoded by the 5b/6b and 3b/4b tables, and a group with
+an invalid sub-block is flagged as a code violation. A comma in the aligned
+stream starts a new block too. A marker drops the alignment before its bit is
+shifted in, so no code word spans a head switch. The framer gives at most one
+event per cycle: a marker, a sync (comma), or a decoded byte with its
+violation flag.
+
+Writer
+~~~~~~
+
+After a sync the writer takes three bytes as the header. The header is
+accepted when the address is below 64, the parity byte equals the XOR of the
+address and the auxiliary byte, none of the three code words had a violation,
+and the writer holds a half. The block's mark is then cleared (missing), and
+the 32 payload bytes are descrambled and written as eight 32-bit words, byte
+4w in bits 7:0 of word w. When the last payload byte arrives with no code
+violation in the block, the block's mark is set and its auxiliary byte is
+written to the table. A block that ends any other way stays marked missing.
+
+At a marker the writer drops the open block, hands its half to the streamer
+and takes the other half. A_ENABLE low or A_SOFT_RESET high (B for head B)
+stops the channel: the writer drops the open block, frees its half, and waits
+for its requests to drain. It reports idle once nothing is in flight, and the
+channel's clock gate then closes. While soft reset is high the gate stays
+open and the equalizer, detector, framer and writer are cleared
+synchronously. The request registers towards the track buffer and the
+channel control are on the ungated clock.
+
+Pilot demodulator
+~~~~~~~~~~~~~~~~~
+
+The pilot demodulator sees every sample that leaves the FIFO. It counts
+windows of 4,096 samples from each marker, sums groups of 16 samples, and
+correlates the sums with the cosine and sine of each pilot tone from a
+64-entry table indexed by the top six bits of a 16-bit phase. It computes
+the four products of a group serially, accumulates them, and at the end of a
+window forms each tone's amplitude as the larger of ``|I|`` and ``|Q|`` plus
+half the smaller, then the difference and the sum. The arithmetic is given
+exactly in the interface chapter. A window is valid when every sample had its
+read gate high and the channel ran for all of it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Contents
+   * - ``u_buffer_a.u_track_0`` to ``_3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - head A, half 0 in ``_0`` and ``_1``, half 1 in ``_2`` and ``_3``
+   * - ``u_buffer_b.u_track_0`` to ``_3``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - head B, the same
+   * - ``u_buffer_a.u_table``, ``u_buffer_b.u_table``
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - auxiliary byte of each block of each half
+
+A half of 2 KB spans two macros: blocks 0 to 31 in the first and 32 to 63 in
+the second, at word address ``{block[4:0], word[2:0]}``. The table holds one
+word per block and half at address ``{1'b0, half, block[5:0]}``, with the
+auxiliary byte in bits 7:0 and bits 15:8 zero. The other 128 words are
+touched only by the self-test. Block presence is kept in flip-flops, 64 marks
+for each half, so that the table needs no status word.
+
+Each half belongs to one owner at a time: free, the writer, or the streamer.
+The writer takes a free half at a head switch and clears its 64 marks. At the
+next head switch it hands the half to the streamer, which sends it and frees
+it. A disable or soft reset frees the writer's half. Because a half has one
+owner, the track macros never see two requesters. The table macro is shared:
+the writer's write goes first and the streamer's read repeats in the next
+cycle.
+
+Each macro sits in a wrapper placed at its pin edge. The wrapper registers
+every functional and self-test input and captures ``A_DOUT`` into a register
+with no logic in front of it, because the macro's clock-to-output time is
+5.19 ns at the slow corner. ``A_BM`` and ``A_BIST_BM`` are tied high (whole
+words), and ``A_DLY`` is tied high as the macro's datasheet requires. A
+request presented to a wrapper in cycle t is taken by the macro at the next
+but one clock edge, and its read data is in the wrapper's capture register
+from cycle t + 3.
+
+The macro's input hold time at the expected slews is about 1.0 ns at the slow
+corner and 0.4 ns at the fast one, so the macro clock pins are clocked ahead
+of the wrapper registers: by at least 0.75 ns at the slow corner and 0.35 ns
+at the fast corner. The offset helps the read path, and the macro's setup
+times (negative for address and data, 0.32 ns for the enables) leave room for
+it.
+
+No test multiplexer sits in a functional address, write data or read data
+path. The self-test reaches a macro only through its ``A_BIST_`` pins, with
+``A_BIST_EN`` selecting them. In test mode the wrapper holds ``A_MEN`` and
+``A_BIST_MEN`` low, and one scan flip-flop per wrapper observes the XOR of
+the macro's registered inputs, so that the logic around every macro stays
+scan-testable.
+
+Memory self-test
+----------------
+
+The controller runs March C- on all ten macros at once: up (w0); up (r0,
+w1); up (r1, w0); down (r0, w1); down (r1, w0); up (r0). That is ten
+accesses per word, 2,560 for the 256 words, once with a solid background and
+once with a checkerboard, 5,120 in all. It broadcasts the operation, the
+address, the background kind and its inversion through one register stage
+per track buffer, and each wrapper forms its write data and expected word
+from them. A wrapper compares its captured read data with the expected word
+three cycles after the read and keeps a sticky fail flag.
+
+``A_BIST_EN`` changes only with the macro idle: each wrapper holds ``A_MEN``
+and ``A_BIST_MEN`` low in the cycle before and the cycle after it changes.
+The controller raises the self-test enable, waits four cycles, runs the two
+passes without a gap, waits for the last compare, drops the enable, frees
+every half and clears every block mark. The whole test takes 5,120 cycles and
+a fill and drain of a few tens more, well under 12,000. The start rule is
+given in the interface chapter. The self-test clock branch to the
+``A_BIST_CLK`` pins is gated off outside a test.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Frequency
+     - Logic
+   * - core_clk
+     - pad, north
+     - 137.5 MHz
+     - everything not listed below
+   * - afe_clk
+     - pad, west
+     - up to 80 MHz
+     - pad capture and FIFO write side
+   * - spi_clk
+     - pad, north
+     - up to 10 MHz
+     - SPI shift register, bit count, request registers
+   * - div2_clk
+     - core_clk / 2
+     - 68.75 MHz
+     - byte bus output and ``fmt_ready`` capture registers
+   * - fmt_clk
+     - div2_clk at the ``fmt_clk`` port
+     - 68.75 MHz
+     - forwarded clock of the byte bus
+   * - div4_clk
+     - core_clk / 4
+     - 34.375 MHz
+     - servo output registers
+   * - servo_clk
+     - div4_clk at the ``servo_clk`` port
+     - 34.375 MHz
+     - forwarded clock of the servo link
+
+The dividers are registers on ``core_clk``, reset by the core reset, so the
+phase of ``div2_clk`` and ``div4_clk`` is known to the core logic. Data
+passes between ``core_clk`` and the divided clocks as synchronous paths.
+
+Each crossing between unrelated clocks has one scheme:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - samples, afe_clk to core_clk
+     - FIFO, Gray pointers through two-flop synchronizers
+   * - ``head_switch`` into afe_clk
+     - two-flop synchronizer, then a rising-edge detector
+   * - SPI request, spi_clk to core_clk
+     - toggle through a two-flop synchronizer; the command and data are held
+       in spi_clk registers until the next frame completes
+   * - SPI read data, core_clk to spi_clk
+     - held in a core_clk register from the access until the next request;
+       the frame leaves eight ``spi_clk`` cycles between the access and the
+       first data bit
+   * - ``rst_n``
+     - asserted asynchronously, released through a two-flop synchronizer in
+       core_clk and in afe_clk
+
+``spi_cs_n`` high resets only the SPI bit count and shift register,
+asynchronously. Its fall leads the first rising ``spi_clk`` edge by half a
+period and is timed as a recovery check. The request toggle and the held
+command and data take ``rst_n`` alone, released while ``spi_cs_n`` is high.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - as above
+   * - bist
+     - 0
+     - 0
+     - as func, with the self-test running
+   * - shift
+     - 1
+     - 1
+     - core_clk at 25 MHz drives every flop
+   * - capture
+     - 1
+     - 0
+     - core_clk at 137.5 MHz drives every flop
+
+In test mode the clock multiplexers select ``core_clk`` for the afe_clk,
+spi_clk, div2_clk and div4_clk domains, the clock gates are held open, and
+the reset synchronizers are bypassed, so every flop is on one clock and no
+lockup latch is needed. The falling-edge ``spi_miso`` register starts a
+chain. Four chains are stitched by location from west to east with lengths
+within 5% of each other. Their inputs are ``afe_a_sample[1:0]`` and
+``afe_b_sample[1:0]``, and their last flops are the ``fmt_data[3:0]`` output
+registers, so the scan outputs share those pads with no multiplexer after
+the register. No chain ends on the first stage of a synchronizer.
