@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+the cases below were worked through it. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Rows D1 to D10 come from the first review of the plan and rows R1 to R4
+from a second one. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The head switch reaches the writer a few cycles after the pulse while
+       the last words of block 63 are still about 37 samples back in the
+       equalizer and the survivor registers, so the writer swaps first and
+       block 63 lands in the new half or is lost.
+     - high
+     - ``head_switch`` is synchronized into ``afe_clk`` and written into the
+       FIFO as a marker on the next sample. The marker travels with its
+       sample through every unit, the writer swaps when it arrives, and the
+       pilot window restarts on it.
+     - bench run ``head_switch``: switch 0, 10, 20 and 40 bit periods after
+       the last block and in mid-block, at 80 MHz and 20 MHz
+   * - D2
+     - Gating a disabled channel's clock freezes a table write with its
+       enables high, so the streamer never wins the table and the byte bus
+       hangs. The FIFO read side stops too and its pointers alias.
+     - high
+     - A channel stops with nothing in flight, reports idle, and only then
+       does its clock gate close. The FIFO read side and the request
+       registers are on the ungated clock, and the FIFO keeps popping.
+     - bench run ``disable``: disable during a payload write and a table
+       write, streamer progress, re-enable; FIFO overflow assertion in the
+       RTL
+   * - D3
+     - An SPI reset synchronizer clocked by ``spi_clk`` loses the first two
+       command bits, and clearing the request toggle with ``spi_cs_n`` makes
+       a write of 0 to address 0 after every frame.
+     - high
+     - ``spi_cs_n`` resets only the bit count and shift register. The
+       request toggle and the held command and data take ``rst_n`` alone.
+     - bench run ``spi``: write in the first frame after reset, then write,
+       write, read, read back to back with the shortest ``spi_cs_n`` high
+       time, one access per frame
+   * - D4
+     - A self-test start is accepted while a finished half waits with
+       ``fmt_ready`` low, so self-test data is later sent as track bytes.
+     - high
+     - The start is refused unless both channels are off and idle, the
+       streamer is idle and no half waits. Self-test end frees every half
+       and clears every block mark.
+     - bench run ``bist``: start with a pending track (refused), channels
+       re-enabled after the test (nothing sent without a fresh write)
+   * - D5
+     - A block that fails its parity check in a later track leaves the older
+       track's table entry and payload in place, and the streamer sends
+       them as valid.
+     - high
+     - Block presence is kept in flip-flop marks, cleared when the writer
+       takes a half and when a header is accepted, and set only when a block
+       arrives whole. A missing block goes out as zeros with its missing
+       flag.
+     - bench run ``parity``: three tracks with a parity error in the third
+   * - D6
+     - With ``fmt_clk`` inverted, ``fmt_ready`` reaches its capture register
+       about 4.5 ns after the capture edge, so the bytes sent after ready
+       falls are undefined.
+     - high
+     - ``fmt_clk`` is ``div2_clk`` itself, so ready arrives about 2 ns before
+       the capture edge. The formatter accepts up to three bytes after it
+       drops ready.
+     - func setup at the slow corner on ``fmt_ready``; bench run ``ready``
+   * - D7
+     - No output pad drives 10 pF within its Liberty capacitance limit.
+     - medium
+     - The output pads' outside pins are listed as macro pins with that
+       reason, and held to their delay tables, which reach 15 and 30 pF.
+     - sign-off electrical check
+   * - D8
+     - A centre-aligned byte bus leaves 1.47 ns, which OCV, uncertainty and
+       the launch logic exceed by about 0.1 ns.
+     - medium
+     - The bus is edge-aligned: data and clock leave on one ``div2_clk``
+       edge and are sampled on the next, giving 8.7 ns for setup. Receiver
+       hold is a minimum output delay. The servo link works the same way.
+     - func setup and hold at both corners on the byte bus and servo pins;
+       bench monitors sample on the rising edge in every run
+   * - D9
+     - A 0.5 ns macro clock offset leaves SRAM input hold about 0.2 ns short
+       at the slow corner on some 800 inputs.
+     - medium
+     - The macro clock pins lead the wrapper registers by at least 0.75 ns at
+       the slow corner and 0.35 ns at the fast one, and hold cells take what
+       remains.
+     - hold reports on every ``A_`` and ``A_BIST_`` pin after the clock
+       tree, and the project's offset script at both corners
+   * - D10
+     - The unit estimates add to 27,000 cells at 10 taps, so the sizing rule
+       cannot reach 31,000 as written.
+     - medium
+     - The count held to 31,000 is the synthesized logic before scan,
+       buffers and ties aside. ``N_TAPS`` is chosen on that count at the
+       first synthesis, and the design is neither padded nor cut.
+     - runs table: cell counts at 10 taps and at the chosen ``N_TAPS``
+   * - R1
+     - A channel disabled in mid-track discards the markers, keeps its half
+       and the half's marks, and after re-enabling merges the old track's
+       blocks with the new one's, all marked present.
+     - high
+     - A disable or soft reset frees the writer's half. After enabling, the
+       writer owns nothing until a marker gives it a half, whose marks are
+       cleared.
+     - bench run ``disable``: disable across a head switch, re-enable in a
+       later track
+   * - R2
+     - Disabling one head gates its pilot demodulator, so its window never
+       ends and the servo frames of both heads stop.
+     - high
+     - The pilot demodulator and its window count are on the ungated clock
+       and count every FIFO sample from the markers, whatever the channel
+       state. A disabled or reset head is flagged invalid in the frame.
+     - bench run ``disable``: frames on time with the disabled head invalid
+   * - R3
+     - A payload of repeated 0xB5 records an alternating pattern whose
+       inverse also gives zero EPR4 output, so a 32-deep survivor memory can
+       decode it inverted as 0x4A with no code violation.
+     - high
+     - Payload bytes are scrambled before coding, seeded from the block
+       address, and descrambled by the writer.
+     - bench run ``scramble``: repeated 0xB5 and 0x4A payloads with noise
+   * - R4
+     - A channel enabled while the self-test owns the memories writes into
+       a half that the test's end then frees.
+     - high
+     - While the self-test runs, a write that sets an enable is refused for
+       those bits and sets ENABLE_REFUSED.
+     - bench run ``bist``: enable written during the test

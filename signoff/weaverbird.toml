@@ -1,0 +1,48 @@
+include = "signoff/weaverbird.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/weaverbird.v"
+def = "build/final/weaverbird.def"
+gds = "build/final/weaverbird.gds"
+
+# pads and macros at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# board loads beyond the pads' own limits
+[[timing.macro_pin]]
+name = ["u_pad_fmt_clk/pad", "u_pad_fmt_data_*/pad", "u_pad_fmt_valid/pad", "u_pad_fmt_block_start/pad", "u_pad_servo_clk/pad", "u_pad_servo_frame/pad", "u_pad_servo_data/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
+reason = "every output drives the board's 10 pF, above the Liberty capacitance limit of the 16 mA and 30 mA pads (2.1 and 2.6 pF at the slow corner) but inside their delay tables (15 and 30 pF)"
