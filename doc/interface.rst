@@ -206,9 +206,11 @@ A sync block is 36 code words of 10 bits, sent bit a first (abcdei fghj):
      - payload bytes 0 to 31, scrambled
 
 Every byte is coded in the 8b/10b code with running disparity. The receiver
-decodes each 6-bit and 4-bit sub-block by table and flags a code word with
-an invalid sub-block as a code violation. It does not check the running
-disparity.
+decodes each 6-bit and 4-bit sub-block by the tables of the data characters
+and flags a code word with any other sub-block as a code violation, so a
+control character other than the comma is a violation too. The alternate
+4-bit codes 0111 and 1000 are valid only where the code uses them (after
+x = 17, 18 and 20, or 11, 13 and 14). The running disparity is not checked.
 
 Payload byte k of block b is recorded as ``p[k] XOR s[k]``. The scrambling
 byte ``s[k]`` is the state of an 8-bit shift register after ``8k`` steps,
@@ -219,8 +221,10 @@ pattern that gives zero output on the EPR4 target and can be detected
 inverted.
 
 The preamble and postamble are free patterns without a comma, at least 64
-code bits long each. The postamble flushes the detector, so the last block
-of a track is delivered before the next track starts.
+code bits long each. The equalized target lags the samples by a few bit
+periods (five for the coefficients of the testbench's channel), so the last
+bits of a track reach the framer after the head-switch marker. The
+postamble keeps those bits out of the last block.
 
 Byte bus
 --------
@@ -248,11 +252,11 @@ blocks, sent in order of block address. Each block is 34 bytes:
    * - 2 to 33
      - payload bytes 0 to 31, descrambled, or 0 for a missing block
 
-A block is missing when no copy of it was received whole in that track: its
-sync word was not found, its header failed the checks, a code violation
-occurred in any of its 35 code words after the comma, or a head switch or a
-sync word cut it short. A missing block never carries data of an older track.
-Where one block address arrives twice in a track, the last copy counts.
+A block is missing when the last copy of it in that track whose header
+passed the checks was not received whole, or when no copy passed: its sync
+word was not found, its header failed the checks, a code violation occurred
+in any of its 35 code words after the comma, or a head switch or a sync word
+cut it short. A missing block never carries data of an older track.
 
 ``fmt_ready`` is sampled on each rising edge of ``fmt_clk``. After the
 formatter drives ``fmt_ready`` low following a rising edge, it must still
@@ -315,7 +319,8 @@ For each window and each head, with ``x`` the samples of the window:
    to 16 bits unsigned.
 
 A head's result is valid when its read gate was high for all 4,096 samples
-and its channel was enabled and out of soft reset for the whole window.
+and its channel was enabled and out of soft reset for the whole window. An
+invalid result still carries the difference and sum as computed.
 
 SPI register port
 -----------------

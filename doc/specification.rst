@@ -136,7 +136,8 @@ outputs ``16 m`` with ``m = a[n] + a[n-1] - a[n-2] - a[n-3]``. The branch
 metric is ``8 m^2 - m y``, which is the squared error ``(y - 16 m)^2`` less
 ``y^2`` and divided by 32, so it gives the same decisions. The path metrics
 are kept modulo a power of two wide enough that the comparison of any two of
-them is exact, so no normalization is needed. The add-compare-select
+them is exact, so no normalization is needed. Reset and clear set every path
+metric and every survivor bit to zero. The add-compare-select
 recursion closes in one cycle. Where both paths into a state have the same
 metric, the one from the state with ``b[n-3] = 0`` is taken.
 
@@ -150,10 +151,13 @@ Framer
 The framer shifts the detected bits into a 10-bit window and looks for the
 K28.5 comma of either disparity on every bit while the read gate of the bit
 is high. A comma starts a new block and aligns the code words: each later
-group of ten bits is decoded by the 5b/6b and 3b/4b tables, and a group with
-an invalid sub-block is flagged as a code violation. A comma in the aligned
-stream starts a new block too. A marker drops the alignment before its bit is
-shifted in, so no code word spans a head switch. The framer gives at most one
+group of ten bits is decoded by the 5b/6b and 3b/4b tables of the data
+characters, and a group with any other sub-block is flagged as a code
+violation. A comma in the aligned stream starts a new block too. The gate of
+a comma is the gate of its last bit, and a bit whose gate is low drops the
+alignment, so no byte is decoded outside a track. A marker drops the
+alignment before its bit is shifted in, so no code word spans a head switch.
+After reset or clear the window holds zeros. The framer gives at most one
 event per cycle: a marker, a sync (comma), or a decoded byte with its
 violation flag.
 
@@ -169,8 +173,14 @@ the 32 payload bytes are descrambled and written as eight 32-bit words, byte
 violation in the block, the block's mark is set and its auxiliary byte is
 written to the table. A block that ends any other way stays marked missing.
 
+A header that fails its address, parity or violation check counts as a bad
+block whether or not the writer holds a half, and an accepted block counts as
+bad at its first payload violation, even if it is cut short later.
+
 At a marker the writer drops the open block, hands its half to the streamer
-and takes the other half. A_ENABLE low or A_SOFT_RESET high (B for head B)
+and takes the other half. When it holds no half at a marker (after reset, an
+overflow, a disable or a soft reset) it tries the half after the one that it
+last handed over, half 0 after reset. A_ENABLE low or A_SOFT_RESET high (B for head B)
 stops the channel: the writer drops the open block, frees its half, and waits
 for its requests to drain. It reports idle once nothing is in flight, and the
 channel's clock gate then closes. While soft reset is high the gate stays
