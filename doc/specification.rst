@@ -385,3 +385,66 @@ within 5% of each other. Their inputs are ``afe_a_sample[1:0]`` and
 ``afe_b_sample[1:0]``, and their last flops are the ``fmt_data[3:0]`` output
 registers, so the scan outputs share those pads with no multiplexer after
 the register. No chain ends on the first stage of a synchronizer.
+
+Floorplan
+---------
+
+The die is square. Its side is set by the west and east pad rows or by 53%
+core utilization, whichever is larger. A row of 19 pads of 80 um, with a
+filler of 1 um on each side of the sg13g2_IOPadIOVdd pad, is 1,522 um long.
+The corners (180 um), the bond pads (70 um) and the seal ring (70 um) add 320
+um at each end, so the pad rows give a die of 2,162 um. At 53% utilization
+the cells at their scan size (about 0.41 mm2) and the macros (0.452 mm2)
+would need only 2,014 um, so the pad rows govern. The core starts 50 um
+inside the pads, which leaves room for the supply ring, and is 1,421.76 x
+1,417.50 um.
+
+Pads are listed from the south-west corner, the west and east rows from south
+to north and the north and south rows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads in order
+   * - West
+     - afe_b_gate, afe_b_sample[0] to [5], vdd, vss, iovdd, iovss,
+       afe_a_sample[0] to [5], afe_a_gate, afe_clk
+   * - East
+     - servo_data, servo_frame, servo_clk, fmt_ready, fmt_block_start,
+       fmt_valid, fmt_data[0], fmt_data[1], vdd, vss, iovdd, iovss,
+       fmt_data[2] to [7], fmt_clk
+   * - North
+     - core_clk, rst_n, spi_clk, vdd, vss, iovdd, iovss, spi_cs_n, spi_mosi,
+       spi_miso, irq
+   * - South
+     - head_switch, test_mode, vdd, vss, iovdd, iovss, scan_en, bist_done,
+       bist_fail
+
+The sg13g2_IOPadIOVdd pad breaks the kit's contact rule against any pad that
+abuts it, and sg13g2_IOPadVdd beside another supply pad breaks a via rule,
+so the 1 um fillers stand beside every I/O supply pad.
+
+Head A uses the north half of the core and head B the south half, as mirror
+images. Each head's five macros form two strips placed back to back 7.56 um
+apart. The outer strip holds track half 0 (``u_track_0``, ``u_track_1``),
+faces the core edge, and keeps its wrappers in a channel of 90.72 um (24
+rows) along the pad ring. The inner strip holds track half 1 and the table
+(``u_track_2``, ``u_track_3``, ``u_table``) and faces the centre. Macros in a
+strip stand 19.2 um apart so that vertical wires pass between them, and both
+strips are placed against the east side of the core, where the streamer and
+the servo link sit at their pads. The band between the two inner strips,
+745.8 um tall, holds each channel from west to east, with the FIFOs at the
+west pads.
+
+Power grid
+----------
+
+The core ring and the main grid are on TopMetal1 (vertical) and TopMetal2
+(horizontal), and the cell rails on Metal1 reach TopMetal1 through via
+stacks. Over each strip, Metal5 straps join the macros' Metal4 supply pins
+(``VDD!``, ``VDDARRAY!``, ``VSS!``) to TopMetal1 and leave tracks between
+them for east-west signals. Signals use Metal1 to Metal5. Each core supply
+pad feeds the ring through a strap of its own. Static IR drop is held to 3%
+of the supply on each rail, fed from the pads alone. The chip is one level,
+so the whole budget belongs to it.

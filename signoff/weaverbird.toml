@@ -46,3 +46,9 @@ sdc = ["constraints/capture.sdc"]
 [[timing.macro_pin]]
 name = ["u_pad_fmt_clk/pad", "u_pad_fmt_data_*/pad", "u_pad_fmt_valid/pad", "u_pad_fmt_block_start/pad", "u_pad_servo_clk/pad", "u_pad_servo_frame/pad", "u_pad_servo_data/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
 reason = "every output drives the board's 10 pF, above the Liberty capacitance limit of the 16 mA and 30 mA pads (2.1 and 2.6 pF at the slow corner) but inside their delay tables (15 and 30 pF)"
+
+# feed points on the straps from the core supply pads
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 917.59, 1873.0], ["TopMetal2", 917.59, 289.0], ["TopMetal2", 1873.0, 1011.82], ["TopMetal2", 289.0, 934.02]]
+sources.VSS = [["TopMetal1", 1007.38, 1853.0], ["TopMetal1", 1007.38, 309.0], ["TopMetal2", 1853.0, 1086.655], ["TopMetal2", 309.0, 1006.655]]

@@ -1,0 +1,75 @@
+FLOW_NETLIST ?= build/synth/weaverbird.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_BUILD ?= build
+OPENROAD ?= openroad
+export FLOW_NETLIST FLOW_SDC FLOW_BUILD
+
+flow_common := flow/settings.tcl flow/setup.tcl
+
+# a stage reruns when the content of its inputs changes, not their dates
+define flow_inputs
+$(FLOW_BUILD)/$(1)/inputs.sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define flow_stage
+$(eval $(call flow_inputs,$(1),$(2)))
+$(FLOW_BUILD)/$(1)/weaverbird.odb: $(FLOW_BUILD)/$(1)/inputs.sha256
+	@echo "flow: $(1)"
+	@start=$$$$(date +%s); \
+	$(PNR) -exit flow/$(1).tcl > $(FLOW_BUILD)/$(1)/$(1).log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/$(1)/$(1).log; exit 1; }; \
+	echo "flow: $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+
+$(eval $(call flow_stage,floorplan,$(FLOW_NETLIST) flow/floorplan.tcl flow/pads.tcl $(flow_common)))
+$(eval $(call flow_stage,macros,$(FLOW_BUILD)/floorplan/weaverbird.odb flow/macros.tcl $(flow_common)))
+$(eval $(call flow_stage,scan,$(FLOW_BUILD)/macros/weaverbird.odb flow/scan.tcl $(flow_common)))
+$(eval $(call flow_stage,pdn,$(FLOW_BUILD)/scan/weaverbird.odb flow/pdn.tcl flow/supply_straps.tcl $(flow_common)))
+$(eval $(call flow_stage,place,$(FLOW_BUILD)/pdn/weaverbird.odb $(FLOW_SDC) flow/place.tcl flow/stitch.tcl $(flow_common)))
+
+$(FLOW_BUILD)/place/weaverbird.def: $(FLOW_BUILD)/place/weaverbird.odb
+
+.PHONY: floorplan macros scan pdn place congestion ir picture check-floorplan check-floorplan-fails FORCE
+floorplan: $(FLOW_BUILD)/floorplan/weaverbird.odb
+macros: $(FLOW_BUILD)/macros/weaverbird.odb
+scan: $(FLOW_BUILD)/scan/weaverbird.odb
+pdn: $(FLOW_BUILD)/pdn/weaverbird.odb
+place: $(FLOW_BUILD)/place/weaverbird.odb
+
+# estimates on the placed design
+congestion: $(FLOW_BUILD)/place/weaverbird.odb
+	@mkdir -p $(FLOW_BUILD)/congestion
+	$(PNR) -exit flow/congestion.tcl > $(FLOW_BUILD)/congestion/congestion.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/congestion/congestion.log; exit 1; }
+	@grep -A9 "Final congestion report" $(FLOW_BUILD)/congestion/congestion.log
+
+ir: $(FLOW_BUILD)/place/weaverbird.odb
+	@mkdir -p $(FLOW_BUILD)/ir
+	$(PNR) -exit flow/ir.tcl > $(FLOW_BUILD)/ir/ir.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/ir/ir.log; exit 1; }
+	@grep "^ir:" $(FLOW_BUILD)/ir/ir.log
+
+FLOW_PICTURE ?= runs/placement.png
+
+picture: $(FLOW_PICTURE)
+
+$(FLOW_PICTURE): $(FLOW_BUILD)/place/weaverbird.def flow/picture.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	    > $(FLOW_BUILD)/place/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/place/picture.log; exit 1; }
+
+# the check passes on the placed design and must fail on a copy with one macro
+# turned over
+check-floorplan: $(FLOW_BUILD)/place/weaverbird.def
+	$(OPENROAD) -exit flow/check_floorplan.tcl > $(FLOW_BUILD)/place/check.log 2>&1 \
+	    || { grep -E "^FAIL|floorplan check" $(FLOW_BUILD)/place/check.log; exit 1; }
+	@tail -1 $(FLOW_BUILD)/place/check.log
+
+check-floorplan-fails: $(FLOW_BUILD)/place/weaverbird.def
+	sed -E 's/^( *- u_core\.u_buffer_a\.u_track_0\.u_macro .*\)) FS ;/\1 N ;/' $< > $(FLOW_BUILD)/place/turned.def
+	! cmp -s $< $(FLOW_BUILD)/place/turned.def
+	! FLOW_DEF=$(FLOW_BUILD)/place/turned.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/place/turned.log 2>&1
+	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro (R0) has its pins" $(FLOW_BUILD)/place/turned.log
