@@ -347,7 +347,9 @@ high for at least 200 ns between frames.
 A write takes effect once its 24th bit is sampled. A read samples the
 register once the eighth bit is sampled, and its data leaves during the last
 16 clocks. A frame cut short by ``spi_cs_n`` is discarded, and a write takes
-effect only if all 24 bits arrived. Extra clocks after bit 24 of a write or
+effect only if all 24 bits arrived. A read cut after its eighth bit has
+already sampled its register, which changes nothing because no read has a
+side effect. Extra clocks after bit 24 of a write or
 bit 32 of a read are ignored. Each complete frame makes exactly one register
 access.
 
@@ -453,6 +455,9 @@ new taps.
 ``irq`` is high while any of STATUS bits 12:8 is set together with its
 enable in IRQ_ENABLE.
 
+A_DIFFERENCE to PILOT_FLAGS change together when a frame starts on the servo
+link, and hold until the next frame starts.
+
 Channel control
 ---------------
 
@@ -490,6 +495,9 @@ under 12,000 core cycles from the accepted write. BIST_BUSY then clears,
 BIST_DONE, BIST_FINISHED and ``bist_done`` are set, and BIST_RESULT and
 ``bist_fail`` give the result. ``bist_done`` and ``bist_fail`` hold until
 the next accepted start or ``rst_n``.
+
+A write that sets BIST_START together with A_ENABLE or B_ENABLE is refused
+as a start and sets BIST_REFUSED, and its other bits take effect.
 
 While the test runs, a write that sets A_ENABLE or B_ENABLE is refused for
 those bits, which stay clear, and sets ENABLE_REFUSED. The other bits of the

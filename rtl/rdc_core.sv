@@ -66,6 +66,10 @@ module rdc_core #(
     assign fmt_clk = div2_clk;
     assign servo_clk = div4_clk;
 
+    // half ownership seen by the self-test start rule
+    logic        a_halves_free;
+    logic        b_halves_free;
+
     // register port
     logic        request_toggle;
     logic        request_write;
@@ -301,8 +305,6 @@ module rdc_core #(
     logic        a_handover_half;
     logic        b_handover;
     logic        b_handover_half;
-    logic        a_halves_free;
-    logic        b_halves_free;
     logic        stream_head;
     logic        stream_half;
     logic [5:0]  stream_block;

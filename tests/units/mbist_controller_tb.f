@@ -1,0 +1,2 @@
+rtl/mbist_controller.sv
+tests/units/mbist_controller_tb.sv

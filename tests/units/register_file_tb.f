@@ -1,0 +1,3 @@
+rtl/synchronizer.sv
+rtl/register_file.sv
+tests/units/register_file_tb.sv
