@@ -136,8 +136,10 @@ outputs ``16 m`` with ``m = a[n] + a[n-1] - a[n-2] - a[n-3]``. The branch
 metric is ``8 m^2 - m y``, which is the squared error ``(y - 16 m)^2`` less
 ``y^2`` and divided by 32, so it gives the same decisions. The path metrics
 are kept modulo a power of two wide enough that the comparison of any two of
-them is exact, so no normalization is needed. Reset and clear set every path
-metric and every survivor bit to zero. The add-compare-select
+them is exact, so no normalization is needed. Two paths into a state differ
+by at most 4 x 176 in the halved metric, so 11 bits suffice. Reset and clear
+set every path metric and every survivor bit to zero, so the first 31 bits
+out are 0 with the gate low and no marker. The add-compare-select
 recursion closes in one cycle. Where both paths into a state have the same
 metric, the one from the state with ``b[n-3] = 0`` is taken.
 
@@ -156,8 +158,10 @@ characters, and a group with any other sub-block is flagged as a code
 violation. A comma in the aligned stream starts a new block too. The gate of
 a comma is the gate of its last bit, and a bit whose gate is low drops the
 alignment, so no byte is decoded outside a track. A marker drops the
-alignment before its bit is shifted in, so no code word spans a head switch.
-After reset or clear the window holds zeros. The framer gives at most one
+alignment before its bit is shifted in, so no code word spans a head switch,
+and the bit that carries a marker gives the marker event alone, so a comma
+that it completes is not taken. After reset or clear the window holds zeros.
+The byte of a code word with a violation has no defined value. The framer gives at most one
 event per cycle: a marker, a sync (comma), or a decoded byte with its
 violation flag.
 

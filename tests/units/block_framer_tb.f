@@ -1,0 +1,2 @@
+rtl/block_framer.sv
+tests/units/block_framer_tb.sv

@@ -1,0 +1,2 @@
+rtl/equalizer.sv
+tests/units/equalizer_tb.sv

@@ -1,0 +1,2 @@
+rtl/viterbi.sv
+tests/units/viterbi_tb.sv
