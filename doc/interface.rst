@@ -306,6 +306,10 @@ or soft reset.
 
 For each window and each head, with ``x`` the samples of the window:
 
+The phase advances by the current PILOT_INC_t after each group, so a write
+takes effect from the next group, and the window in which it falls mixes the
+two values.
+
 1. The samples are summed in groups of 16, ``d[m] = x[16m] + ... + x[16m+15]``,
    m = 0 to 255.
 2. For tone t (1 and 2) the phase is ``p[t][m] = m * PILOT_INC_t mod 2^16``.
@@ -319,7 +323,8 @@ For each window and each head, with ``x`` the samples of the window:
    to 16 bits unsigned.
 
 A head's result is valid when its read gate was high for all 4,096 samples
-and its channel was enabled and out of soft reset for the whole window. An
+and its channel was enabled and out of soft reset in every core cycle from
+the first sample of the window to the last. An
 invalid result still carries the difference and sum as computed.
 
 SPI register port
@@ -527,7 +532,8 @@ Resets
        the streamer and the halves that it holds
 
 ``rst_n`` is asserted asynchronously and released synchronously inside each
-clock domain. Outputs go to their reset values at once: ``fmt_valid``,
+clock domain. The two sides of a FIFO are released in either order, and
+samples written before the core side is released are still delivered. Outputs go to their reset values at once: ``fmt_valid``,
 ``fmt_block_start``, ``servo_frame``, ``servo_data``, ``spi_miso``, ``irq``,
 ``bist_done`` and ``bist_fail`` are low. After ``rst_n`` rises the chip takes
 no SPI frame for 1 us, so the host must keep ``spi_cs_n`` high for that time.

@@ -104,7 +104,7 @@ rising edge of ``afe_clk`` straight from the pads into one of eight FIFO
 entries of 8 bits, so the capture edge is also the write edge. The write
 pointer crosses to ``core_clk`` in Gray code through a two-flop
 synchronizer, and the read side pops one entry per core cycle whenever the
-FIFO is not empty. The read pointer crosses back the same way. At 80 MHz the
+FIFO is not empty. The read pointer crosses back the same way, for the overflow assertion alone, so synthesis removes that crossing. At 80 MHz the
 FIFO holds at most three entries, and it can never fill while ``afe_clk`` is
 slower than ``core_clk``. The marker bit is set on the entry written on the
 first ``afe_clk`` edge after the synchronized rising edge of
