@@ -411,7 +411,9 @@ ignore writes. All registers are reset by ``rst_n``.
      - A_BLOCKS_BAD, B_BLOCKS_BAD
      - R
      - 0
-     - blocks whose header failed its checks or that held a code violation
+     - blocks whose header failed its address, parity or code-violation
+       checks, or that held a code violation after an accepted header;
+       blocks dropped because the writer holds no half are not counted
    * - 0x07, 0x0A
      - A_VIOLATIONS, B_VIOLATIONS
      - R

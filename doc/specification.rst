@@ -274,8 +274,11 @@ per track buffer, and each wrapper forms its write data and expected word
 from them. A wrapper compares its captured read data with the expected word
 three cycles after the read and keeps a sticky fail flag.
 
-``A_BIST_EN`` changes only with the macro idle: each wrapper holds ``A_MEN``
-and ``A_BIST_MEN`` low in the cycle before and the cycle after it changes.
+``A_BIST_EN`` changes only with the macro idle: each wrapper passes the
+self-test enable to ``A_BIST_EN`` through two register stages and holds
+``A_MEN`` and ``A_BIST_MEN`` low at the macro edges just before and just
+after ``A_BIST_EN`` changes, so ``A_BIST_EN`` lags the controller by three
+cycles.
 The controller raises the self-test enable, waits four cycles, runs the two
 passes without a gap, waits for the last compare, drops the enable, frees
 every half and clears every block mark. The whole test takes 5,120 cycles and

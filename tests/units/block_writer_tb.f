@@ -1,0 +1,5 @@
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/clock_gate.sv
+rtl/block_writer.sv
+tests/units/block_writer_tb.sv
