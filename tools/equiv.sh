@@ -1,0 +1,57 @@
+#!/bin/sh
+set -e
+[ $# -ge 4 ] || { echo "usage: $0 WORK NETLIST STAGES RTL..." >&2; exit 5; }
+
+synth=${SYNTH:-gatesyn}
+equiv=${EQUIV:-eqcheck}
+
+work=$1
+netlist=$2
+stages=$3
+shift 3
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+libs="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+$kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib"
+
+# The proof refuses links and inputs beside its job, so the inputs are copied
+# one folder below the real work folder.
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/weaverbird.v"
+cp -r "$stages" "$work/in/stages"
+
+"$synth" ref --top weaverbird --all-boxes $(for lib in $libs; do echo --lib $lib; done) \
+    --findings "$work/in/findings.txt" -o "$work/in/reference.v" "$@"
+
+# an x in the reference may take any value only where the RTL leaves it open
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
+    golden_x=dont_care
+fi
+
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/weaverbird.v', 'in/reference.v.boxes']
+verilog_design1_top: 'weaverbird'
+verilog_design2_top: 'weaverbird'
+liberty_files: [$(echo $libs | sed 's/ /, /g')]
+mode: replace
+reset: {rst_n: 0}
+reset_cycles: 4
+golden_x: $golden_x
+coarse_cells: true
+clock: [core_clk, afe_clk, spi_clk]
+control_rule: off
+hints: ['in/stages']
+threads: 4
+budget_wall_s: 3600
+report_json: report.json
+log_file: eqcheck.log
+JOB
+
+cd "$(realpath "$work")"
+"$equiv" --config job.yaml

@@ -1,0 +1,9 @@
+# synthesis, place and route, equivalence
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+export SYNTH EQUIV
+
+# stage scripts
+SYNTH_SCRIPT := tools/synth.tcl
+EQUIV_SCRIPT := tools/equiv.sh
