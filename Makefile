@@ -1,0 +1,77 @@
+include tools/tools.mk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc)
+NETLIST := build/synth/weaverbird.v
+CLEAN := build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+
+.PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
+
+synth: $(NETLIST)
+
+equiv: build/equiv/passed
+
+# A stamp holds the hash of a stage's inputs and command line. It is rewritten
+# only when these change, so a stage reruns on new content and not on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) build/synth $(RTL)
+
+build/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SDC) $(SYNTH_SCRIPT),$(SYNTH_RUN))
+
+$(NETLIST): build/synth/inputs.sha
+	rm -rf build/synth/stages
+	$(SYNTH_RUN) > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+
+# equivalence of the netlist and the RTL
+EQUIV_RUN = $(EQUIV_SCRIPT) build/equiv/run $(NETLIST) build/synth/stages $(RTL)
+
+build/equiv/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(RTL) $(EQUIV_SCRIPT),$(EQUIV_RUN))
+
+build/equiv/passed: build/equiv/inputs.sha
+	rm -f $@
+	$(EQUIV_RUN) > build/equiv/equiv.log 2>&1 || { tail -5 build/equiv/equiv.log; exit 1; }
+	touch $@
+
+# the proof must fail on a copy of the netlist with two output pads swapped
+equiv-fails: $(NETLIST)
+	mkdir -p build/equiv-fails
+	sed -e 's/\.pad(bist_done)/.pad(swapped)/; s/\.pad(bist_fail)/.pad(bist_done)/; s/\.pad(swapped)/.pad(bist_fail)/' \
+	    $(NETLIST) > build/equiv-fails/weaverbird.v
+	! cmp -s $(NETLIST) build/equiv-fails/weaverbird.v
+	$(EQUIV_SCRIPT) build/equiv-fails/run build/equiv-fails/weaverbird.v build/synth/stages $(RTL) \
+	    > build/equiv-fails/equiv.log 2>&1; test $$? -eq 1
+	grep "NOT-EQUIVALENT" build/equiv-fails/equiv.log
+
+# sign-off checks that need no layout
+early: $(NETLIST)
+	signoff run signoff/weaverbird.toml --early $(NETLIST) --out build/signoff-early
+
+# the constraint check must fail on a copy of func.sdc with a slower core clock
+early-fails: $(NETLIST)
+	mkdir -p build/early-fails
+	sed 's/^set core_period .*/set core_period 8.0/' constraints/func.sdc > build/early-fails/func.sdc
+	sed 's#"constraints/func.sdc"#"build/early-fails/func.sdc"#' signoff/weaverbird.toml > build/early-fails/weaverbird.toml
+	! signoff run build/early-fails/weaverbird.toml --early $(NETLIST) --out build/early-fails/out \
+	    > build/early-fails/early.log 2>&1
+	grep "fail period/func: core_clk: 8 ns" build/early-fails/early.log
+
+size: $(NETLIST)
+	signoff run signoff/weaverbird.toml --only size --out build/signoff-size -v
+
+bench:
+	signoff run signoff/weaverbird.toml --only lock,design,bench --out build/signoff-bench
+
+-include flow/flow.mk
+
+clean:
+	rm -rf $(CLEAN)
+
+FORCE:
