@@ -89,3 +89,9 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks core_clk]
 # request, eight spi_clk cycles ahead of its first bit.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_clk]
+
+# No functional path enters the afe_clk domain. The only paths into it are the
+# scan chains' data pins on its first flops, which scan_en holds off in this
+# mode, so they are bounded like the other crossings.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks {core_clk div2_clk div4_clk spi_clk}] -to [get_clocks afe_clk]
+set_false_path -hold -from [get_clocks {core_clk div2_clk div4_clk spi_clk}] -to [get_clocks afe_clk]

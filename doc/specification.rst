@@ -351,6 +351,9 @@ Each crossing between unrelated clocks has one scheme:
      - asserted asynchronously, released through a two-flop synchronizer in
        core_clk and in afe_clk
 
+Each crossing and each asynchronous input is bounded to one core_clk period
+(7.2727 ns) in the constraints, with hold not checked.
+
 ``spi_cs_n`` high resets only the SPI bit count and shift register,
 asynchronously. Its fall leads the first rising ``spi_clk`` edge by half a
 period and is timed as a recovery check. The request toggle and the held
@@ -382,6 +385,12 @@ Modes and test
      - 1
      - 0
      - core_clk at 137.5 MHz drives every flop
+
+In shift mode the tester drives every input a quarter of the 40 ns period
+after the rising edge at its pin and holds it 1.5 ns, and strobes every
+output a quarter of the period before the next rising edge. During capture
+the tester holds every input and masks every output, so only paths between
+flops are timed at 137.5 MHz.
 
 In test mode the clock multiplexers select ``core_clk`` for the afe_clk,
 spi_clk, div2_clk and div4_clk domains, the clock gates are held open, and

@@ -1,5 +1,5 @@
 module rdc_core #(
-    parameter int N_TAPS = 10
+    parameter int N_TAPS = 14
 ) (
     input  logic       afe_clk,
     input  logic       afe_a_gate,

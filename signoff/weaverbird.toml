@@ -42,6 +42,15 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
+# tester timing in shift mode: inputs a quarter period after the edge, outputs
+# strobed a quarter period before the next one; the specification gives no
+# board budget for test, so this is the tester's
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.5, 10.0]
+output_ns = [0.0, 10.0]
+
 # board loads beyond the pads' own limits
 [[timing.macro_pin]]
 name = ["u_pad_fmt_clk/pad", "u_pad_fmt_data_*/pad", "u_pad_fmt_valid/pad", "u_pad_fmt_block_start/pad", "u_pad_servo_clk/pad", "u_pad_servo_frame/pad", "u_pad_servo_data/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_done/pad", "u_pad_bist_fail/pad"]
