@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -70,6 +70,16 @@ bench:
 	signoff run signoff/weaverbird.toml --only lock,design,bench --out build/signoff-bench
 
 -include flow/flow.mk
+
+# the checks of every landing
+.PHONY: ci bench-ci early-placed
+bench-ci:
+	signoff run signoff/weaverbird.toml --only lock,design,bench,mutants --out build/signoff-ci
+
+early-placed: build/place/weaverbird.def
+	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
+
+ci: bench-ci place equiv early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

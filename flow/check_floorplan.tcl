@@ -387,4 +387,33 @@ while {[llength $queue] > 0} {
 }
 judge [expr {$widest <= $scan_enable_fanout}] "scan_en tree drives at most $widest pins a net (limit $scan_enable_fanout)"
 
+# macros on the grid and apart
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macro_boxes {}
+foreach inst $macros {
+    set location [$inst getLocation]
+    judge [expr {[lindex $location 0] % $grid == 0 && [lindex $location 1] % $grid == 0}] \
+        "[$inst getName] on the manufacturing grid"
+    foreach {other other_box} $macro_boxes {
+        judge [expr {![overlaps [box $inst] $other_box]}] "[$inst getName] clear of $other"
+    }
+    lappend macro_boxes [$inst getName] [box $inst]
+}
+
+# every supply pin on a supply net
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} {
+            lappend floating [$inst getName]/[[$iterm getMTerm] getName]
+        }
+    }
+}
+judge [expr {[llength $floating] == 0}] "[llength $floating] supply pins off their supply net [lrange $floating 0 4]"
+
 finish
