@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run that decided something, with the stage that it reached.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 0.22 ns setup
+uncertainty, from the flow's own timer with placement parasitics and ideal
+clocks, in the functional mode unless stated. Area is the cell and macro area
+over the core. Records of the runs are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 10 taps
+     - synthesis
+     - -0.80 (estimate)
+     -
+     -
+     -
+     -
+     - 24,300 logic cells
+     - sizing
+   * - 14 taps
+     - synthesis
+     - -0.80 (estimate)
+     - -59.6 (estimate)
+     -
+     -
+     -
+     - 27,399 logic cells
+     - sizing
+   * - macro strips, eight arrangements
+     - global route
+     -
+     -
+     -
+     - 1 to 115 edges
+     -
+     -
+     - floorplan
+   * - placement, chains unbounded
+     - placement
+     - -0.90
+     - -18.67
+     - -0.50
+     -
+     -
+     - 50.3%
+     - placement
+   * - placement, chains bounded
+     - placement
+     - +0.24
+     - 0.00
+     - -0.50
+     -
+     -
+     - 50.3%
+     - placement

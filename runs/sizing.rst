@@ -1,0 +1,44 @@
+Sizing the equalizer
+====================
+
+The number of equalizer taps (``N_TAPS``, 6 to 14) sets most of the area, and
+is chosen at the first synthesis of the whole RTL to come nearest the planned
+31,000 cells. The count is the sign-off command's ``logic_cells``: the
+synthesized netlist's cells before scan insertion, buffers and ties aside.
+Registers are kept one for one with the RTL, which adds about 5%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N_TAPS
+     - logic_cells
+     - All cells
+     - Registers
+     - Estimated slack (ns)
+   * - 10
+     - 24,300
+     - 25,266
+     - 4,424
+     - -0.97
+   * - 14
+     - 27,399
+     - 28,557
+     - 4,678
+     - -0.80
+
+Each tap adds about 775 cells over both channels, a little more than the 620
+of the units alone, because the coefficient registers and their read
+multiplexers grow too. Even 14 taps fall short of 31,000, so ``N_TAPS`` is 14
+and the planned size is taken as 27,400 cells. The design is neither padded
+nor cut to reach the original figure.
+
+The estimated slack is the synthesis tool's layout estimate. Its worst path
+runs from the ``rst_n`` pad through the test-mode reset multiplexer to the
+asynchronous resets, which layout buffers. The worst data path is the pilot
+demodulator's amplitude stage, about -0.8 ns before any repair. It met
+timing after placement (see the placement record).
+
+The locked limits give a planned size of 62,000 cells, twice the figure of
+the requirements. The size check's bar of 1.5 times that figure therefore
+does not hold the design near 31,000, and the difference is listed as an
+open item.
