@@ -25,24 +25,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.273, "target_ns": 7.273},
-    {"port": "afe_clk", "period_ns": 12.5, "target_ns": 12.5},
-    {"port": "spi_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.273,
+      "target_ns": 7.273
+    },
+    {
+      "port": "afe_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "spi_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "weaverbird_tb",
-    "files": ["tb/weaverbird_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "tb/weaverbird_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=bist +seed=2",
+      "+test=resets +seed=3",
+      "+test=head_switch +seed=4",
+      "+test=disable +seed=5",
+      "+test=spi +seed=6",
+      "+test=parity +seed=7",
+      "+test=ready +seed=8",
+      "+test=scramble +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/check.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["An energy-efficient coarse grained spatial architecture for convolutional neural networks AlexNet, section 3.2 PE calculation array"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "An energy-efficient coarse grained spatial architecture for convolutional neural networks AlexNet, section 3.2 PE calculation array"
+    ]
+  }
 }

@@ -540,8 +540,10 @@ samples written before the core side is released are still delivered. Outputs go
 ``bist_done`` and ``bist_fail`` are low. After ``rst_n`` rises the chip takes
 no SPI frame for 1 us, so the host must keep ``spi_cs_n`` high for that time.
 The first frame after that is taken whole. The byte bus and the servo link
-send nothing until a track is finished or a window ends, and a sample taken
-on the first ``afe_clk`` edge after the reset is counted.
+send nothing until a track is finished or a window ends. The ``afe_clk`` side
+leaves reset through a two-flop synchronizer, so the first sample captured
+and counted is the one on the third rising edge of ``afe_clk`` after
+``rst_n`` rises, or the fourth where the synchronizer resolves late.
 
 Conflicts
 ---------
