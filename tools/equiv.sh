@@ -32,6 +32,19 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; th
     golden_x=dont_care
 fi
 
+# With scan inserted the proof compares the functional mode, and the scan
+# simulation covers the test modes. The pads are boxes to the proof, so a constant on the scan_en port does not
+# pass through its pad: the copy of the netlist takes the pad's output as 0.
+constants=""
+if grep -q "SCE" "$work/in/weaverbird.v"; then
+    enable=$(grep "u_pad_scan_en (" "$work/in/weaverbird.v" | sed -n 's/.*\.p2c(\([^)]*\)).*/\1/p')
+    [ -n "$enable" ] || { echo "equiv: no net on the scan_en pad" >&2; exit 5; }
+    sed -i -e "s/u_pad_scan_en (\.p2c($enable),/u_pad_scan_en (.p2c(),/" \
+        -e "s/^endmodule/ assign $enable = 1'b0;\nendmodule/" "$work/in/weaverbird.v"
+    constants="constants: {scan_en: 0, test_mode: 0}
+"
+fi
+
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
@@ -48,7 +61,7 @@ clock: [core_clk, afe_clk, spi_clk]
 control_rule: off
 hints: ['in/stages']
 threads: 4
-budget_wall_s: 3600
+${constants}budget_wall_s: 3600
 report_json: report.json
 log_file: eqcheck.log
 JOB

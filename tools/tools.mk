@@ -7,3 +7,4 @@ export SYNTH EQUIV
 # stage scripts
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPT := tools/equiv.sh
+BENCH_RUNNER := tools/run_bench.sh
