@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -71,6 +71,30 @@ bench:
 
 -include flow/flow.mk
 
+# unit benches and the reference model
+UNIT_BENCHES := $(basename $(wildcard tests/units/*_tb.f)) tests/mbist_fault/mbist_fault_tb
+
+.PHONY: units reference
+units:
+	$(BENCH_RUNNER) both $(UNIT_BENCHES)
+
+reference:
+	python3 model/check.py
+
+# equivalence of the placed netlist, with scan held off, and the RTL
+EQUIV_PLACED_RUN = $(EQUIV_SCRIPT) build/equiv-placed/run build/place/weaverbird.v build/synth/stages $(RTL)
+
+build/equiv-placed/inputs.sha: build/place/weaverbird.odb FORCE
+	$(call stamp,build/place/weaverbird.v $(RTL) $(EQUIV_SCRIPT),$(EQUIV_PLACED_RUN))
+
+build/equiv-placed/passed: build/equiv-placed/inputs.sha
+	rm -f $@
+	$(EQUIV_PLACED_RUN) > build/equiv-placed/equiv.log 2>&1 || { tail -5 build/equiv-placed/equiv.log; exit 1; }
+	touch $@
+
+.PHONY: equiv-placed
+equiv-placed: build/equiv-placed/passed
+
 # the checks of every landing
 .PHONY: ci bench-ci early-placed
 bench-ci:
@@ -79,7 +103,7 @@ bench-ci:
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci place equiv early-placed check-floorplan
+ci: bench-ci place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

@@ -29,3 +29,13 @@ report_tns
 
 save_stage place
 write_def $build_dir/place/$design.def
+# the netlist for the equivalence proof, without the cells that only the layout has
+set layout_only {}
+foreach master [[ord::get_db] getLibs] {
+    foreach cell [$master getMasters] {
+        if {[$cell getType] in {PAD_SPACER CORNER COVER COVER_BUMP}} {
+            lappend layout_only [$cell getName]
+        }
+    }
+}
+write_verilog -remove_cells $layout_only $build_dir/place/$design.v
