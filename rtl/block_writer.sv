@@ -151,7 +151,12 @@ module block_writer (
                 block_aux <= in_byte;
             end
             if (payload_byte) begin
-                payload_data[8*payload_index[1:0] +: 8] <= in_byte ^ scrambler;
+                case (payload_index[1:0])
+                    2'd0: payload_data[7:0] <= in_byte ^ scrambler;
+                    2'd1: payload_data[15:8] <= in_byte ^ scrambler;
+                    2'd2: payload_data[23:16] <= in_byte ^ scrambler;
+                    default: payload_data[31:24] <= in_byte ^ scrambler;
+                endcase
                 payload_word <= payload_index[4:2];
             end
         end

@@ -220,7 +220,12 @@ module track_streamer (
         if (current_header) begin
             next_byte = byte_index[0] ? current[7:0] : {current[8], queue_head[output_pointer[1:0]], output_block};
         end else begin
-            next_byte = current[8*byte_index +: 8];
+            case (byte_index)
+                2'd0: next_byte = current[7:0];
+                2'd1: next_byte = current[15:8];
+                2'd2: next_byte = current[23:16];
+                default: next_byte = current[31:24];
+            endcase
         end
     end
 
