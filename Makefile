@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -70,6 +70,7 @@ bench:
 	signoff run signoff/weaverbird.toml --only lock,design,bench --out build/signoff-bench
 
 -include flow/flow.mk
+-include flow/test.mk
 
 # unit benches and the reference model
 UNIT_BENCHES := $(basename $(wildcard tests/units/*_tb.f)) tests/mbist_fault/mbist_fault_tb

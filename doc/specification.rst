@@ -400,7 +400,10 @@ chain. Four chains are stitched by location from west to east with lengths
 within 5% of each other. Their inputs are ``afe_a_sample[1:0]`` and
 ``afe_b_sample[1:0]``, and their last flops are the ``fmt_data[3:0]`` output
 registers, so the scan outputs share those pads with no multiplexer after
-the register. No chain ends on the first stage of a synchronizer.
+the register. No chain ends on the first stage of a synchronizer. A chain
+that starts with the falling-edge ``spi_miso`` register needs one shift cycle
+fewer than its number of flops, because that register takes the scan input at
+the falling edge of the cycle in which the tester drives it.
 
 Floorplan
 ---------
