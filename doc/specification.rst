@@ -467,3 +467,69 @@ them for east-west signals. Signals use Metal1 to Metal5. Each core supply
 pad feeds the ring through a strap of its own. Static IR drop is held to 3%
 of the supply on each rail, fed from the pads alone. The chip is one level,
 so the whole budget belongs to it.
+
+Budgets
+-------
+
+Servo latency
+~~~~~~~~~~~~~
+
+The bound is 26 core cycles from the ``afe_clk`` edge that captures a
+window's last sample to the first frame bit at the ``servo_frame`` pin. No
+stage may be added to carry this path across the die, so each step is
+counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - write pointer through the two-flop synchronizer, then the pop
+     - up to 4
+   * - group sum, four products and accumulation, amplitudes, difference
+       and sum
+     - 9
+   * - pairing of the two heads, frame latch, wait for the next ``div4_clk``
+       edge and the frame register
+     - up to 6
+   * - output pad and clock tree
+     - about 1
+   * - total
+     - up to 20
+
+The testbench measures 16.9 cycles at most over its workload, which leaves
+six cycles to the bound.
+
+Self-test length
+~~~~~~~~~~~~~~~~
+
+March C- makes ten accesses per word, 2,560 over the 256 words, once for each
+of the two backgrounds. With the four-cycle waits on either side of the
+enable, the drain of the last compare and the release of the halves, the test
+takes 5,137 cycles from the start pulse and 5,140 from the accepted SPI write
+to ``bist_done``, against the bound of 12,000.
+
+Byte bus and ready
+~~~~~~~~~~~~~~~~~~
+
+The bus is edge-aligned: data and ``fmt_clk`` leave on the same ``div2_clk``
+edge and the formatter samples on the next, so the data path has a whole byte
+period less 5.8 ns, 8.7 ns, from the launching register to the pin. The
+formatter's hold is met by the data reaching the pins after the clock, which
+the constraints state as a minimum output delay of 0. ``fmt_ready`` is valid
+6.5 ns after the ``fmt_clk`` edge at its pin, which itself lags the
+``div2_clk`` edge at the registers by the output pad and the clock tree,
+about 5.4 ns at the slow corner. Ready therefore reaches its capture register
+about 13 ns after the launching edge, before the next ``div2_clk`` edge at
+14.5 ns. The streamer stages a byte one core cycle ahead of the output
+register, so at most one byte follows a drop of ready in simulation, and the
+interface allows three.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of the supply on each rail, 36 mV at 1.2 V, and the chip is
+one level, so the whole budget belongs to it. Each core supply pad feeds the
+TopMetal1 and TopMetal2 ring and grid through a strap of its own, and the
+drop is computed from the four core supply pads of each rail at the workload's
+power.
