@@ -65,7 +65,8 @@
       "+test=spi +seed=6",
       "+test=parity +seed=7",
       "+test=ready +seed=8",
-      "+test=scramble +seed=9"
+      "+test=scramble +seed=9 +afe_duty=0.35",
+      "+test=equalizer +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

@@ -25,7 +25,8 @@ Ports
      - west
      - in
      - sg13g2_IOPadIn
-     - bit clock from the front end, up to 80 MHz, free running
+     - bit clock from the front end, up to 80 MHz, free running, high and
+       low for at least 4 ns each
    * - ``afe_a_sample[5:0]``, ``afe_b_sample[5:0]``
      - west
      - in

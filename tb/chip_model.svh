@@ -128,7 +128,14 @@ function automatic void register_written(input logic [6:0] address, input logic 
         end
         ADDRESS_STATUS: sticky_model = sticky_model & ~data[12:8];
         ADDRESS_IRQ_ENABLE: irq_enable_model = data[12:8];
-        default: ;
+        default: begin
+            if (address >= ADDRESS_A_COEFFICIENT && address < ADDRESS_A_COEFFICIENT + 7'(EQUALIZER_TAPS)) begin
+                chip_taps[0][address - ADDRESS_A_COEFFICIENT] = int'($signed(data[9:0]));
+            end
+            if (address >= ADDRESS_B_COEFFICIENT && address < ADDRESS_B_COEFFICIENT + 7'(EQUALIZER_TAPS)) begin
+                chip_taps[1][address - ADDRESS_B_COEFFICIENT] = int'($signed(data[9:0]));
+            end
+        end
     endcase
 endfunction
 

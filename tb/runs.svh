@@ -48,6 +48,25 @@ task automatic wait_bist_done(input realtime limit);
     end
 endtask
 
+// a single-port macro takes one access a cycle, so the 5,120 accesses need as many cycles
+task automatic check_bist_length();
+    int cycles;
+
+    cycles = $rtoi($ceil((bist_done_time - bist_start_time) / core_period));
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles < 5120 || cycles >= 12000) begin
+        bench_error($sformatf("bist took %0d core cycles", cycles));
+    end
+endtask
+
+task automatic expect_bist_result(input logic [1:0] pins, input logic [15:0] status, input string what);
+    if ({bist_done, bist_fail} !== pins) begin
+        bench_error($sformatf("%s: bist_done %b bist_fail %b", what, bist_done, bist_fail));
+    end
+    expect_register(ADDRESS_BIST_RESULT, 16'h0000);
+    expect_register(ADDRESS_STATUS, status, 16'h003f);
+endtask
+
 task automatic check_counters();
     logic [6:0] base;
 
@@ -89,7 +108,6 @@ endtask
 
 task automatic run_bist();
     int          track;
-    int          cycles;
     logic [15:0] data;
 
     case_name("bist refused with a finished half waiting and fmt_ready low");
@@ -135,11 +153,7 @@ task automatic run_bist();
     expect_register(ADDRESS_CONTROL, 16'h000c);
     set_control(16'h0000);
     wait_bist_done(150000.0);
-    cycles = $rtoi($ceil((bist_done_time - bist_start_time) / core_period));
-    $display("FIGURE bist_cycles %0d", cycles);
-    if (cycles >= 12000) begin
-        bench_error($sformatf("bist took %0d core cycles", cycles));
-    end
+    check_bist_length();
 
     case_name("bist result and status after the test");
     wait_time(100.0);
@@ -183,7 +197,31 @@ task automatic run_bist();
         bench_error("bist_done still high after an accepted start");
     end
     wait_bist_done(150000.0);
-    expect_register(ADDRESS_BIST_RESULT, 16'h0000);
+    check_bist_length();
+    expect_bist_result(2'b10, 16'h0017, "after the second self-test");
+
+    case_name("rst_n after a finished self-test");
+    apply_reset(100.0);
+    expect_bist_result(2'b00, 16'h0007, "after rst_n");
+
+    case_name("self-test cut short by rst_n, then run again");
+    set_control(16'h0100);
+    wait_time(20000.0);
+    expect_bist_result(2'b00, 16'h000f, "in mid-test");
+    apply_reset(100.0);
+    expect_bist_result(2'b00, 16'h0007, "after rst_n in mid-test");
+    set_control(16'h0100);
+    wait_bist_done(150000.0);
+    check_bist_length();
+    expect_bist_result(2'b10, 16'h0017, "after the test that followed rst_n");
+
+    case_name("traffic after the self-tests");
+    program_channels();
+    set_control(16'h0003);
+    short_track(0, 5, track);
+    close_tracks();
+    wait_bus_idle(100000.0);
+    check_counters();
 endtask
 
 task automatic run_resets();
@@ -589,4 +627,31 @@ task automatic run_scramble();
     next_track(track);
     close_tracks();
     wait_bus_idle(100000.0);
+endtask
+
+task automatic run_equalizer();
+    int track;
+
+    case_name("fourteen taps of both signs on an inverse channel, with detector ties");
+    apply_reset(100.0);
+    program_inverse(0, 1);
+    inverse_channel = 1'b1;
+    spi_write(ADDRESS_PILOT_INC_1, pilot_increment_setting[0]);
+    spi_write(ADDRESS_PILOT_INC_2, pilot_increment_setting[1]);
+    set_control(16'h0003);
+    short_track(0, 11, track);
+    short_track(12, 23, track);
+    close_tracks();
+
+    case_name("coefficient sets swapped between the heads");
+    program_inverse(1, 0);
+    short_track(24, 35, track);
+    short_track(36, 47, track);
+    close_tracks();
+    wait_bus_idle(100000.0);
+    check_counters();
+    $display("NOTE detector ties: head A %0d, head B %0d", ties_made[0], ties_made[1]);
+    if (ties_made[0] < 500 || ties_made[1] < 500) begin
+        bench_error("bench: too few detector ties");
+    end
 endtask

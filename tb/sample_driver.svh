@@ -1,4 +1,7 @@
-localparam realtime AFE_DRIVE_DELAY = 2.0;
+// samples change at a random time within the input window, 1.5 ns to 5.6 ns after the edge
+localparam int AFE_DRIVE_EARLIEST_PS = 1500;
+localparam int AFE_DRIVE_LATEST_PS = 5600;
+realtime afe_drive_delay = 2.0;
 localparam logic [15:0] NO_TRACK = 16'hffff;
 
 typedef struct packed {
@@ -177,7 +180,7 @@ endtask
 task automatic raise_head_switch(input logic [15:0] track);
     fork
         begin
-            #(afe_period / 2.0 - AFE_DRIVE_DELAY);
+            #(afe_period / 2.0 - afe_drive_delay);
             head_switch = 1'b1;
             if (counting) begin
                 servo_head_switch(sample_index);
@@ -197,7 +200,8 @@ initial begin : sample_driver
         @(posedge afe_clk);
         capture_samples();
         -> sample_captured;
-        #(AFE_DRIVE_DELAY);
+        afe_drive_delay = real'($urandom_range(AFE_DRIVE_LATEST_PS, AFE_DRIVE_EARLIEST_PS)) / 1000.0;
+        #(afe_drive_delay);
         drive_samples();
     end
 end

@@ -126,3 +126,10 @@ task automatic program_channels();
     spi_write(ADDRESS_PILOT_INC_1, pilot_increment_setting[0]);
     spi_write(ADDRESS_PILOT_INC_2, pilot_increment_setting[1]);
 endtask
+
+task automatic program_inverse(input int set_a, input int set_b);
+    for (int k = 0; k < EQUALIZER_TAPS; k++) begin
+        spi_write(ADDRESS_A_COEFFICIENT + 7'(k), 16'(inverse_taps[set_a][k]) & 16'h03ff);
+        spi_write(ADDRESS_B_COEFFICIENT + 7'(k), 16'(inverse_taps[set_b][k]) & 16'h03ff);
+    end
+endtask

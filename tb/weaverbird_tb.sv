@@ -65,6 +65,7 @@ module weaverbird_tb;
     string  first_error = "";
     realtime watchdog_limit = 5.0e6;
     realtime afe_period = 12.5;
+    real     afe_duty = 0.5;
     longint  core_cycles = 0;
 
     function automatic void bench_error(input string message);
@@ -118,8 +119,10 @@ module weaverbird_tb;
     initial begin : afe_clock
         #(1.3);
         forever begin
-            #(afe_period / 2.0);
-            afe_clk = ~afe_clk;
+            #(afe_period * (1.0 - afe_duty));
+            afe_clk = 1'b1;
+            #(afe_period * afe_duty);
+            afe_clk = 1'b0;
         end
     end
 
@@ -218,6 +221,7 @@ module weaverbird_tb;
         bist_refused = 1'b0;
         sticky_model = 5'b00000;
         irq_enable_model = 5'b00000;
+        clear_chip_taps();
         pilot_increment_model[0] = 16'h0000;
         pilot_increment_model[1] = 16'h0000;
         increment_change_time = -1.0e12;
@@ -259,6 +263,7 @@ module weaverbird_tb;
         end
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("afe_duty=%f", afe_duty));
         void'($urandom(seed));
         configured = 1'b1;
         #0;
@@ -271,7 +276,7 @@ module weaverbird_tb;
             end
         end
         check_line_code();
-        $display("RUN %s seed %0d core period %0.3f ns", test_name, seed, core_period);
+        $display("RUN %s seed %0d core period %0.3f ns afe_clk high %0.0f%%", test_name, seed, core_period, 100.0 * afe_duty);
 
         fork
             begin
@@ -291,6 +296,7 @@ module weaverbird_tb;
             "parity": run_parity();
             "ready": run_ready();
             "scramble": run_scramble();
+            "equalizer": run_equalizer();
             default: bench_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
