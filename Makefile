@@ -99,7 +99,7 @@ equiv-placed: build/equiv-placed/passed
 # the checks of every landing
 .PHONY: ci bench-ci early-placed
 bench-ci:
-	signoff run signoff/weaverbird.toml --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/weaverbird.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed

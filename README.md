@@ -47,7 +47,7 @@ layout. `signoff/pending` lists each open sign-off item with its figure.
 
 ## Use
 
-    make ci          # bench and mutants, flow to placement, equivalence, early sign-off, floorplan check
+    make ci          # bench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check
     make synth       # synthesis to build/synth/weaverbird.v
     make place       # floorplan, macros, scan, power grid and placement
     make bench       # the top-level testbench under the sign-off command
