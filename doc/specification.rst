@@ -253,7 +253,15 @@ corner and 0.4 ns at the fast one, so the macro clock pins are clocked ahead
 of the wrapper registers: by at least 0.75 ns at the slow corner and 0.35 ns
 at the fast corner. The offset helps the read path, and the macro's setup
 times (negative for address and data, 0.32 ns for the enables) leave room for
-it.
+it. The macro clock pins are driven from a branch that leaves the
+``core_clk`` tree at its pad, with one repeater for each head and one buffer
+for each strip, and the wrapper registers are clocked through a delay chain
+on their leaf nets. Delay at the root of the tree would give the same offset,
+but it lengthens the insertion of every register and breaks the hold of the
+test-mode port paths, whose tester timing is fixed. The offset is measured as
+a hold check sees it, from the latest edge at the macro clock pin to the
+earliest edge at any register that drives the macro's inputs or captures its
+read data, derates included.
 
 No test multiplexer sits in a functional address, write data or read data
 path. The self-test reaches a macro only through its ``A_BIST_`` pins, with

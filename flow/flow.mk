@@ -73,3 +73,45 @@ check-floorplan-fails: $(FLOW_BUILD)/place/weaverbird.def
 	! FLOW_DEF=$(FLOW_BUILD)/place/turned.def $(OPENROAD) -exit flow/check_floorplan.tcl \
 	    > $(FLOW_BUILD)/place/turned.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro (R0) has its pins" $(FLOW_BUILD)/place/turned.log
+
+# clock trees, routing, and the sealed and filled layout
+$(eval $(call flow_stage,cts,$(FLOW_BUILD)/place/weaverbird.odb $(FLOW_SDC) flow/cts.tcl $(flow_common)))
+$(eval $(call flow_stage,route,$(FLOW_BUILD)/cts/weaverbird.odb flow/route.tcl $(flow_common)))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
+
+$(FLOW_BUILD)/cts/weaverbird.def: $(FLOW_BUILD)/cts/weaverbird.odb
+$(FLOW_BUILD)/final/weaverbird.def $(FLOW_BUILD)/final/weaverbird.gds: $(FLOW_BUILD)/final/weaverbird.odb
+
+.PHONY: cts route final clock-offset clock-offset-fails picture-routed
+cts: $(FLOW_BUILD)/cts/weaverbird.odb
+route: $(FLOW_BUILD)/route/weaverbird.odb
+final: $(FLOW_BUILD)/final/weaverbird.odb
+
+# macro clock lead over the wrapper registers, at both corners
+FLOW_OFFSET_DEF ?= $(FLOW_BUILD)/final/weaverbird.def
+
+clock-offset: $(FLOW_OFFSET_DEF)
+	@for corner in slow fast; do \
+	    log=$(dir $<)offset_$$corner.log; \
+	    FLOW_DEF=$< FLOW_CORNER=$$corner $(OPENROAD) -exit flow/clock_offset.tcl > $$log 2>&1 \
+	        || { grep "^FAIL" $$log; tail -1 $$log; exit 1; }; \
+	    tail -1 $$log; \
+	done
+
+# the check must fail on a copy of the clock tree with one macro clock pin moved
+# onto the leaf net of its own wrapper registers
+clock-offset-fails: $(FLOW_BUILD)/cts/weaverbird.def
+	sed -e 's/ ( u_core\.u_buffer_a\.u_track_0\.u_macro A_CLK )//' \
+	    -e 's/( u_core\.u_buffer_a\.u_track_0\.write_q\$$_DFF_PP0_ CLK )/& ( u_core.u_buffer_a.u_track_0.u_macro A_CLK )/' \
+	    $< > $(FLOW_BUILD)/cts/late.def
+	test $$(grep -c "u_core.u_buffer_a.u_track_0.u_macro A_CLK" $(FLOW_BUILD)/cts/late.def) -eq 1
+	! cmp -s $< $(FLOW_BUILD)/cts/late.def
+	! FLOW_DEF=$(FLOW_BUILD)/cts/late.def FLOW_CORNER=slow $(OPENROAD) -exit flow/clock_offset.tcl \
+	    > $(FLOW_BUILD)/cts/late.log 2>&1
+	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by" $(FLOW_BUILD)/cts/late.log
+
+picture-routed: runs/routed.png
+
+runs/routed.png: $(FLOW_BUILD)/final/weaverbird.def flow/picture.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
+	    > $(FLOW_BUILD)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/picture.log; exit 1; }

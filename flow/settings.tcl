@@ -121,3 +121,47 @@ set routing_adjustment(Metal2) 0.65
 set routing_adjustment(Metal3) 0.5
 set routing_adjustment(Metal4) 0.15
 set routing_adjustment(Metal5) 0.15
+
+# fast corner
+set fast_liberty_files [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+    $sram_dir/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_fast_1p32V_m55C.lib]
+
+# clock tree
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_max_skew 0.15
+set bist_clock_gate u_core.u_clocks.u_bist_clock_gate.u_cell
+set sram_clock_buffer sg13g2_buf_16
+set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+
+# repair
+set setup_margin 0.05
+set hold_margin 0.1
+set hold_delay_cell sg13g2_dlygate4sd3_1
+
+# clock checks
+set sram_offset(slow) 0.75
+set sram_offset(fast) 0.35
+set port_inputs {afe_a_sample* afe_b_sample* afe_a_gate afe_b_gate fmt_ready spi_mosi spi_cs_n}
+set port_outputs {fmt_data* fmt_valid fmt_block_start servo_frame servo_data spi_miso}
+
+# routing
+set route_thread_count 8
+set route_iterations 64
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# gds
+set kit_klayout $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+set layer_map $platform_dir/sg13g2.map
+set gds_files [list \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+    $platform_dir/gds/bondpad_70x70.gds \
+    $sram_dir/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds \
+    $sram_dir/gds/RM_IHPSG13_1P_256x16_c2_bm_bist.gds]

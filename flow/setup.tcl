@@ -47,3 +47,51 @@ proc pad_row_length {edge} {
     }
     return $length
 }
+
+proc read_corners {} {
+    define_corners slow fast
+    foreach liberty $::liberty_files {
+        read_liberty -corner slow $liberty
+    }
+    foreach liberty $::fast_liberty_files {
+        read_liberty -corner fast $liberty
+    }
+}
+
+proc report_timing_summary {label} {
+    foreach corner {slow fast} {
+        foreach {kind check} {setup -max_delay hold -min_delay} {
+            puts "timing: $label, $kind at the $corner corner"
+            report_check_types $check -corner $corner -format slack_only
+        }
+    }
+    report_tns -max
+    report_tns -min
+}
+
+# clock pins of the registers that drive a macro's inputs on one clock pin,
+# and for A_CLK also of those that capture its read data
+proc wrapper_flops {macro clock_pin} {
+    set inputs {}
+    foreach pin [get_pins $macro/A_*] {
+        set name [get_property $pin lib_pin_name]
+        if {[get_property $pin direction] ne "input" || $name in {A_CLK A_BIST_CLK}} {
+            continue
+        }
+        if {[string match A_BIST_* $name] == ($clock_pin eq "A_BIST_CLK")} {
+            lappend inputs $pin
+        }
+    }
+    set flops {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+        if {[get_property $pin direction] eq "input"} {
+            lappend flops $pin
+        }
+    }
+    if {$clock_pin eq "A_CLK"} {
+        foreach pin [get_fanout -from [get_pins $macro/A_DOUT*] -endpoints_only] {
+            lappend flops [get_pins [get_full_name [get_cells -of_objects $pin]]/CLK]
+        }
+    }
+    return $flops
+}

@@ -1,0 +1,185 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+read_corners
+read_db $build_dir/place/$design.odb
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set unit [ord::dbu_to_microns 1]
+
+# The macros' clock pins and the self-test clock gate are taken off the clock
+# net before the tree is built, because the builder would balance them against
+# the wrapper registers. They are hung near the root afterwards.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend macros $inst
+        [$inst findITerm A_CLK] disconnect
+        [$inst findITerm A_BIST_CLK] disconnect
+    }
+}
+set bist_gate [$block findInst $bist_clock_gate]
+set bist_net [[$bist_gate findITerm GCLK] getNet]
+[$bist_gate findITerm CLK] disconnect
+
+# balanced tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+
+# sram branch
+proc place_cell {inst x y} {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {name input x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::sram_clock_buffer] ${name}_buffer]
+    place_cell $buffer $x $y
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend ::kept_cells $buffer
+    return $net
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) * $::unit / 2.0}] \
+        [expr {([$box yMin] + [$box yMax]) * $::unit / 2.0}]]
+}
+
+# each head gets a repeater halfway from the root, and each strip a buffer in
+# front of the middle of its pin edge
+proc head_branch {name input root_x root_y head pin} {
+    array set strips {}
+    foreach inst $::macros {
+        if {![string match u_core.u_buffer_$head.* [$inst getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        lassign [pin_center $iterm] x y
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) * $::unit / 2.0}]
+        set outward [expr {$y > $middle ? 1 : -1}]
+        lappend strips([format %.0f $y]) [list $x $y $outward $iterm]
+    }
+    set spots {}
+    foreach edge [lsort -real [array names strips]] {
+        set sum 0.0
+        foreach entry $strips($edge) {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        lassign [lindex $strips($edge) 0] x y outward
+        lappend spots [list [expr {$sum / [llength $strips($edge)]}] \
+            [expr {$y + $outward * ($::macro_halo_y + $::row_height)}] $edge]
+    }
+    set head_x 0.0
+    set head_y 0.0
+    foreach spot $spots {
+        set head_x [expr {$head_x + [lindex $spot 0] / [llength $spots]}]
+        set head_y [expr {$head_y + [lindex $spot 1] / [llength $spots]}]
+    }
+    set head_net [clock_buffer ${name}_$head $input \
+        [expr {($root_x + $head_x) / 2.0}] [expr {($root_y + $head_y) / 2.0}]]
+    set index 0
+    foreach spot $spots {
+        lassign $spot x y edge
+        set net [clock_buffer ${name}_${head}_$index $head_net $x $y]
+        foreach entry $strips($edge) {
+            [lindex $entry 3] connect $net
+        }
+        incr index
+    }
+}
+
+set kept_cells {}
+set clock_pad [$block findInst u_pad_core_clk]
+set root_net [[$clock_pad findITerm p2c] getNet]
+set pad_box [$clock_pad getBBox]
+lassign [core_box] core_left core_bottom core_right core_top
+set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) * $unit / 2.0}]
+set root_y [expr {$core_top - 2 * $row_height}]
+
+set sram_net [clock_buffer sram_clock $root_net $root_x $root_y]
+place_cell $bist_gate [expr {$root_x + 10.0}] $root_y
+[$bist_gate findITerm CLK] connect $root_net
+set gate_net [clock_buffer sram_bist_clock $bist_net [expr {$root_x + 20.0}] $root_y]
+foreach head {a b} {
+    head_branch sram_clock $sram_net $root_x $root_y $head A_CLK
+    head_branch sram_bist_clock $gate_net $root_x $root_y $head A_BIST_CLK
+}
+
+# constraints again, now that the ports see the tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+# The wrapper registers of each macro are clocked late through delay cells,
+# one chain for each leaf net, so that the macro clock pins lead them at both
+# corners. The rest of the tree keeps its latency, because the pad timing of
+# the test modes cannot absorb a later clock.
+array set leaves {}
+set count 0
+foreach inst $macros {
+    foreach clock_pin {A_CLK A_BIST_CLK} {
+        foreach pin [wrapper_flops [$inst getName] $clock_pin] {
+            set name [get_full_name $pin]
+            set net [[[$block findITerm $name] getNet] getName]
+            if {![info exists leaves($net)] || $name ni $leaves($net)} {
+                lappend leaves($net) $name
+                incr count
+            }
+        }
+    }
+}
+foreach net [array names leaves] {
+    foreach cell $wrapper_delay {
+        set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $leaves($net)] \
+            -buffer_name wrapper_delay -net_name wrapper_delay]
+        lappend kept_cells [$block findInst [get_full_name $delay]]
+    }
+}
+puts "cts: $count wrapper registers behind [array size leaves] delay chains"
+
+global_connect
+detailed_placement
+set_dont_touch $kept_cells
+foreach buffer $kept_cells {
+    set_dont_touch [[[$buffer findITerm X] getNet] getName]
+}
+
+estimate_parasitics -placement
+report_clock_latency -corner slow
+report_clock_latency -corner fast
+
+# repair
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Repair cannot pad a scan data pin whose driver also feeds a clock, as the
+# divider register does, so such pins get a delay cell of their own.
+foreach pin [get_pins */SCD] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < 0.0} {
+        puts "cts: delay cell ahead of [get_full_name $pin] (hold slack $slack)"
+        insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin \
+            -buffer_name hold_delay -net_name hold_delay
+    }
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_timing_summary clock_tree
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_skew
+report_design_area
+
+save_stage cts
+write_def $build_dir/cts/$design.def

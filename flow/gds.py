@@ -1,0 +1,146 @@
+import argparse
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--lef", nargs="+", required=True)
+parser.add_argument("--gds", nargs="+", required=True)
+parser.add_argument("--map", required=True)
+parser.add_argument("--seal", required=True)
+parser.add_argument("--seal-offset", type=float, required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+# layout from the DEF, cells from their GDS
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = args.lef
+config.map_file = args.map
+config.produce_cell_outlines = False
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.cell(args.top)
+for cell in layout.each_cell():
+    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
+        cell.clear()
+for gds in args.gds:
+    layout.read(gds)
+
+empty = [layout.cell(index).name for index in top.each_child_cell()
+         if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA")]
+if empty:
+    raise SystemExit(f"gds: cells without layout: {' '.join(sorted(empty)[:10])}")
+
+# the seal ring goes into the top cell as plain shapes
+seal = db.Layout()
+seal.read(args.seal)
+seal_top = seal.top_cell()
+seal_top.flatten(True)
+top.copy_shapes(seal_top)
+
+die = top.bbox()
+unit = layout.dbu
+
+
+def dbu(microns):
+    return round(microns / unit)
+
+
+def layer(number, datatype=0):
+    return layout.layer(number, datatype)
+
+
+def drawn(number, cells, datatypes=(0, 2)):
+    """Shapes of a layer in the given cells, by index, and nowhere else."""
+    region = db.Region()
+    for datatype in datatypes:
+        shapes = top.begin_shapes_rec(layer(number, datatype))
+        shapes.unselect_all_cells()
+        shapes.select_cells(list(cells))
+        region.insert(shapes)
+    return region.merged()
+
+
+def grid(area, keep_out, width, height, pitch_x, pitch_y, shift_y=0.0):
+    """Boxes on a fixed grid inside the area that touch nothing kept out."""
+    tiles = db.Region()
+    box = area.bbox()
+    step_x = dbu(pitch_x)
+    step_y = dbu(pitch_y)
+    size_x = dbu(width)
+    size_y = dbu(height)
+    x0 = box.left - box.left % step_x
+    y0 = box.bottom - box.bottom % step_y + dbu(shift_y)
+    for y in range(y0, box.top, step_y):
+        for x in range(x0, box.right, step_x):
+            tiles.insert(db.Box(x, y, x + size_x, y + size_y))
+    return tiles.inside(area).not_interacting(keep_out)
+
+
+# Fill stays inside the seal ring. Metal fill keeps off the macros and keeps its
+# distance from the pad ring's own metal, device fill keeps off both.
+inside = db.Region(die.enlarged(-dbu(args.seal_offset)))
+macros = db.Region()
+ring = db.Region()
+outlines = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name.startswith("RM_IHPSG13"):
+        macros.insert(instance.bbox())
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        ring.insert(instance.bbox())
+    elif not name.startswith("VIA"):
+        outlines.insert(instance.bbox())
+routing_cells = {top.cell_index()}
+ring_cells = set()
+for cell in layout.each_cell():
+    if cell.name.startswith("VIA"):
+        routing_cells.add(cell.cell_index())
+    elif cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
+        ring_cells.add(cell.cell_index())
+        ring_cells.update(cell.called_cells())
+margin = dbu(2.0)
+metal_free = inside - macros.merged().sized(margin)
+free = metal_free - ring.merged().sized(margin)
+outlines.merge()
+
+# metal fill: layer, tile width and height, pitch, distance from other metal
+metals = [
+    (8, 2.0, 5.0, 3.2, 6.2, 1.2),
+    (10, 5.0, 2.8, 6.2, 4.0, 1.2),
+    (30, 2.0, 5.0, 3.2, 6.2, 1.2),
+    (50, 5.0, 2.0, 6.2, 3.2, 1.2),
+    (67, 2.0, 5.0, 3.2, 6.2, 1.2),
+    (126, 8.0, 8.0, 11.0, 11.0, 3.0),
+    (134, 8.0, 8.0, 11.0, 11.0, 3.0),
+]
+# Metal1 stays out of the rows, whose cells use it. Small squares then go into
+# the gaps that the first tiles leave.
+for number, width, height, pitch_x, pitch_y, space in metals:
+    keep_out = drawn(number, routing_cells | ring_cells).sized(dbu(space))
+    if number == 8:
+        keep_out += outlines.sized(dbu(space))
+    tiles = grid(metal_free, keep_out, width, height, pitch_x, pitch_y)
+    small = min(width, height)
+    gaps = grid(metal_free, keep_out + tiles.sized(dbu(space)), small, small, small + space, small + space)
+    top.shapes(layer(number, 22)).insert(tiles)
+    top.shapes(layer(number, 22)).insert(gaps)
+    print(f"gds: layer {number}: {tiles.count()} + {gaps.count()} fill shapes", flush=True)
+
+# Activ and GatPoly fill go only where no cell stands, in alternate rows
+keep_out = outlines.sized(dbu(1.1))
+activ = grid(free, keep_out, 3.4, 3.4, 5.0, 7.0)
+top.shapes(layer(1, 22)).insert(activ)
+poly = grid(free, keep_out, 5.0, 1.4, 8.6, 7.0, 4.5)
+top.shapes(layer(5, 22)).insert(poly)
+print(f"gds: Activ {activ.count()} and GatPoly {poly.count()} fill shapes")
+
+# cells of the libraries that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        layout.prune_cell(cell.cell_index(), -1)
+
+write_options = db.SaveLayoutOptions()
+write_options.write_context_info = False
+layout.write(args.out, write_options)
