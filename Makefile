@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -95,6 +95,11 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
+
+# every check of the chip, from the RTL to the sealed GDS
+.PHONY: signoff
+signoff: final clock-offset scan-shift four-state
+	signoff run signoff/weaverbird.toml --out build/signoff
 
 # the checks of every landing
 .PHONY: ci bench-ci early-placed

@@ -61,3 +61,9 @@ reason = "every output drives the board's 10 pF, above the Liberty capacitance l
 mode = "func"
 sources.VDD = [["TopMetal2", 917.59, 1873.0], ["TopMetal2", 917.59, 289.0], ["TopMetal2", 1873.0, 1011.82], ["TopMetal2", 289.0, 934.02]]
 sources.VSS = [["TopMetal1", 1007.38, 1853.0], ["TopMetal1", 1007.38, 309.0], ["TopMetal2", 1853.0, 1086.655], ["TopMetal2", 309.0, 1006.655]]
+
+# The layout was made with the flow platform's views, which add the bond pad
+# to the kit's cells and pads.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
