@@ -64,3 +64,21 @@ over the core. Records of the runs are in the files named in the last column.
      -
      - 50.3%
      - placement
+   * - clock trees
+     - clock tree
+     - +0.16
+     - 0.00
+     - +0.13 (fast +0.02)
+     -
+     -
+     -
+     - clock_tree
+   * - routed, repaired at both corners
+     - GDS
+     - +0.21 (sign-off)
+     - 0.00
+     - +0.32 (fast +0.10)
+     - 1 edge, 1 track
+     - 0 router, density and fill rules in the deck
+     - 52.7%
+     - layout
