@@ -1,0 +1,78 @@
+Production test
+===============
+
+Weaverbird-RDC is tested through four scan chains that share signal pads
+with the sample inputs and the byte bus, and through a memory self-test that
+is started over the SPI register port. No pad is added for test beyond
+``test_mode`` and ``scan_en``.
+
+Scan
+----
+
+With ``test_mode`` high every flop runs on ``core_clk``, the clock gates are
+open, the reset synchronizers are bypassed so that ``rst_n`` acts at once, and
+the macros are disabled. ``scan_en`` high shifts the chains and low captures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan input
+     - Scan output
+     - Flops
+     - Shift cycles
+   * - 0
+     - ``afe_a_sample[1]``
+     - ``fmt_data[3]``
+     - 1,169
+     - 1,169
+   * - 1
+     - ``afe_a_sample[0]``
+     - ``fmt_data[2]``
+     - 1,170
+     - 1,169
+   * - 2
+     - ``afe_b_sample[1]``
+     - ``fmt_data[1]``
+     - 1,169
+     - 1,169
+   * - 3
+     - ``afe_b_sample[0]``
+     - ``fmt_data[0]``
+     - 1,170
+     - 1,170
+
+Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
+scan input at the falling edge of the cycle in which it is driven, so that
+chain needs one shift cycle fewer than its number of flops. The last flop of
+each chain is the ``fmt_data`` output register itself, so the scan output
+needs no multiplexer. The counts are those of the current layout and are
+read from its stitching log.
+
+Shift runs at 25 MHz. The tester drives every input a quarter of the period
+after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
+strobes every output a quarter of the period before the next rising edge.
+Capture runs at 137.5 MHz with every input held and every output masked.
+Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
+inputs that carry no scan data may be held at any level.
+
+Memory self-test
+----------------
+
+The self-test runs March C- on all ten macros at once, with a solid and then
+a checkerboard background. It is run in the functional mode (``test_mode``
+and ``scan_en`` low) with ``core_clk`` at up to 137.5 MHz:
+
+1. Assert ``rst_n`` low, start ``core_clk``, and release ``rst_n``. Keep
+   ``spi_cs_n`` high for 1 us after the release.
+2. Write 0x0100 to CONTROL (address 0x01) over SPI. Both channel enables are
+   clear after reset, so the start is accepted.
+3. Wait for ``bist_done`` to rise, 5,140 core cycles after the write's last
+   bit (under 12,000 at any clock).
+4. Read ``bist_fail``, or read BIST_RESULT (address 0x04) for the fail flag of
+   each macro: bits 0 to 3 head A track macros, bit 4 head A table, bits 5 to
+   8 head B track macros, bit 9 head B table.
+
+``bist_done`` and ``bist_fail`` hold until the next start or ``rst_n``. A
+start that is refused sets BIST_REFUSED (STATUS bit 10) and leaves
+``bist_done`` low.
