@@ -82,3 +82,12 @@ over the core. Records of the runs are in the files named in the last column.
      - 0 router, density and fill rules in the deck
      - 52.7%
      - layout
+   * - routed, judged by group
+     - sign-off
+     - +0.211
+     - 0.00
+     - +0.002 (fast, capture and shift)
+     -
+     - 0 router; density and fill in the deck
+     - 52.7%
+     - signoff_groups

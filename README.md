@@ -10,40 +10,59 @@ tracking error to the drum servo over a three-wire link. The chip holds 27,400
 logic cells and ten SRAM macros in a ring of 58 pads, and is configured over an
 SPI register port.
 
-<img src="runs/placement.png" width="360" alt="placed chip">
+<img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. It is placed, with scan chains stitched, and
-the clock trees, routing, GDS and the full sign-off run are still open.
+The design is **not signed off**. It is routed, sealed and filled, with
+positive setup and hold slack in every mode at every corner, and LVS,
+equivalence, gate-level simulation, crossings and IR drop pass. Open are the
+metal density and fill rules of DRC, six mutants that no pin-level test
+reaches, the routing check's count of the bond pads, and one whole sign-off
+run: each group of checks was run on its own on this layout.
 
 ## Targets
 
-Figures come from commit `f2ae074` and the runs named (bench runs by their
-`+test` plusarg; layout runs in `runs/`). Placement slack uses ideal clocks
-and placement parasitics, so it is an estimate of the signed-off figure.
+Figures come from the sign-off command's runs on the layout of commit
+`6b122ad` (`make final`), from the bench runs named by their `+test` plusarg,
+and from the records in `runs/`. Timing rests on the kit's Liberty views of
+the SRAM macros.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup at the slow corner | 137.5 MHz | +0.24 ns func and bist, +0.74 capture, +4.28 shift | placement record | estimate, open until routed |
-| Hold, slow and fast corners | met | -0.50 ns slow, -0.21 fast (SRAM inputs) | placement record | open: needs the clock tree's SRAM offset |
-| Byte bus drain | at most 2.0 core cycles a byte | 2.000 | bench `workload` | met in RTL simulation |
-| Servo latency | at most 26 core cycles | 16.9 | bench `workload` | met in RTL simulation |
-| Self-test length | under 12,000 cycles | 5,141 | bench `bist` | met in RTL simulation |
+| Core clock, setup, every mode | 137.5 MHz at 1.08 V, 125 C, 5% OCV, 220 ps | slack +0.21 ns func and bist, +0.45 capture, +1.93 shift (slow); all positive at typical and fast | sign-off slack, routed | met |
+| Hold, slow and fast corners | 50 ps uncertainty | slack +0.32 ns func (slow), +0.10 (fast); +0.002 ns capture and shift (fast) | sign-off slack, routed | met |
+| SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.08 ns slow, 0.47 ns fast | `make clock-offset` | met |
+| Byte bus drain | at most 2.0 core cycles a byte | 2.000 | bench `workload` | met |
+| Servo latency | at most 26 core cycles | 16.9 | bench `workload` | met |
+| Self-test length | under 12,000 cycles | 5,140 | bench `bist` | met |
 | Size | about 31,000 cells | 27,399 logic cells at 14 taps (24,300 at 10) | sizing record | planned size corrected |
-| Die | square, set by the west and east pad rows or 53% utilization | 2,162 um, set by the pad rows; core 1,421.76 x 1,417.50 um | floorplan record | met |
-| Utilization after placement | | 50.3% | placement record | |
-| Scan chains | four, lengths within 5% | 1,169, 1,170, 1,169, 1,170 flops | placement log | stitched; shift simulation open |
-| Static IR drop | at most 3% per rail | 0.91% VDD, 0.73% VSS | floorplan record | estimate, vectorless at placement |
-| Sealed, filled GDS, DRC and LVS | clean | | | open |
+| Die | square, set by the west and east pad rows or 53% utilization | 2,162 um, set by the pad rows; core 1,421.76 x 1,417.50 um, 52.7% used | floorplan record | met |
+| Scan chains | four, lengths within 5% | 1,169, 1,170, 1,169, 1,170 flops, shifted through in simulation | `make scan-shift` | met |
+| Reset state | no control output unknown | none unknown on RTL or placed netlist | `make four-state` | met |
+| Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at 45 mW | sign-off ir | met |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the 42 signal pads' bond-pad pins are on TopMetal2 | sign-off routing | open (tool) |
+| DRC | clean | global GatPoly density 12.5% (15%), 14 fill windows under 25% on Metal2 to Metal5 | sign-off drc | open |
+| LVS, equivalence, gate-level simulation, crossings | clean | pass | sign-off | met |
+| Antennas, electrical limits, clocks | clean | pass | sign-off | met |
+| Coverage | 90% of lines and branches | pass | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 17 of 20 | sign-off mutants | open |
+
+RTL freeze: the RTL of commit `23b3871` is frozen. The outline is a die of
+2,162 x 2,162 um with a core of 1,421.76 x 1,417.50 um (2.015 mm2), set by the
+west and east pad rows; the 53% rule alone would give 2,014 um. After the
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Closed and open
 
-Closed: the specification and interface, the review table, the reference model,
-all RTL units at full size with unit benches, the self-checking top-level
-testbench, constraints for the four modes, synthesis with an equivalence proof,
-and the flow through placement with scan stitching. Open: the clock trees with
-the SRAM clock offset, routing, fill and seal ring, the GDS, the scan shift
-and four-state simulations, coverage, and every sign-off check that needs a
-layout. `signoff/pending` lists each open sign-off item with its figure.
+Closed: the specification and interface, the review table, the reference
+model, all RTL units at full size with unit benches, the self-checking
+top-level testbench with coverage, constraints for the four modes, synthesis
+with equivalence proofs of the synthesized and the placed netlists, scan
+insertion with a shift simulation through every chain, the clock trees with
+the SRAM clock offset, routing, and the GDS with seal ring and fill. Open:
+metal and poly fill to the density rules, the six surviving mutants, the
+routing check's count of the bond pads (a fault of the check, with the
+floorplan check standing in), and a whole sign-off run in one piece.
+`signoff/pending` lists each open item with its figure and reason.
 
 ## Use
 
@@ -51,6 +70,8 @@ layout. `signoff/pending` lists each open sign-off item with its figure.
     make synth       # synthesis to build/synth/weaverbird.v
     make place       # floorplan, macros, scan, power grid and placement
     make bench       # the top-level testbench under the sign-off command
+    make final       # clock trees, routing, fill, seal ring and GDS
+    make signoff     # the layout to GDS, then every sign-off check and the project's own
 
 `make ci` is the test command, and `.ci/run` calls it. The build folder is
 `build/`. The tools and their versions are listed in `tools/README.rst`, and the
