@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -95,6 +95,16 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
+
+# views for chip integration: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner
+.PHONY: handoff
+handoff: final
+	mkdir -p build/handoff
+	for corner in slow fast; do \
+	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
+	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
+	done
+	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
 
 # every check of the chip, from the RTL to the sealed GDS
 .PHONY: signoff

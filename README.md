@@ -72,6 +72,7 @@ floorplan check standing in), and a whole sign-off run in one piece.
     make bench       # the top-level testbench under the sign-off command
     make final       # clock trees, routing, fill, seal ring and GDS
     make signoff     # the layout to GDS, then every sign-off check and the project's own
+    make handoff     # GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners
 
 `make ci` is the test command, and `.ci/run` calls it. The build folder is
 `build/`. The tools and their versions are listed in `tools/README.rst`, and the
