@@ -15,7 +15,7 @@ runs on the same layout.
      - pass
    * - mutants
      - open: 24 of 30 over all modules (bar 26), 17 of 20 in control logic
-   * - gatesim, size, equiv, structure, crossings
+   * - gatesim, size, equiv, rtl, structure, crossings
      - pass
    * - placement, macros, grid, antenna, power, ir
      - pass
@@ -83,6 +83,7 @@ registers is 1.17 ns with the delay chains of the wrapper registers, port skew
 0.90 ns against the bound of 1.2 ns, and the worst clock slew 88 ps. The
 utilization is 52.7% of the core.
 
-Not run: a whole sign-off run in one piece, the ``record`` check (no
-``runs/signoff.csv`` yet) and the ``rtl`` check with scan held off, which was
-still running when this record was written.
+The ``rtl`` check first failed on 3,218 registers with scan free, and passes
+7 of 7 with scan held off. The main figures were then recorded in
+``runs/signoff.csv`` by the sign-off command. Not run: a whole sign-off run
+in one piece.

@@ -41,7 +41,7 @@ the SRAM macros.
 | Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at 45 mW | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the 42 signal pads' bond-pad pins are on TopMetal2 | sign-off routing | open (tool) |
 | DRC | clean | global GatPoly density 12.5% (15%), 14 fill windows under 25% on Metal2 to Metal5 | sign-off drc | open |
-| LVS, equivalence, gate-level simulation, crossings | clean | pass | sign-off | met |
+| LVS, equivalence to the synthesized netlist and to the RTL, gate-level simulation, crossings | clean | pass | sign-off | met |
 | Antennas, electrical limits, clocks | clean | pass | sign-off | met |
 | Coverage | 90% of lines and branches | pass | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 17 of 20 | sign-off mutants | open |
