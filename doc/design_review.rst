@@ -133,7 +133,9 @@ from a second one. Bench runs are named by their ``+test`` plusarg.
        decode it inverted as 0x4A with no code violation.
      - high
      - Payload bytes are scrambled before coding, seeded from the block
-       address, and descrambled by the writer.
+       address, and descrambled by the writer. A payload equal to the
+       scrambling sequence of its block XOR 0xB5 still records the
+       alternating pattern, and nothing in the chip guards against it.
      - bench run ``scramble``: repeated 0xB5 and 0x4A payloads with noise
    * - R4
      - A channel enabled while the self-test owns the memories writes into
