@@ -78,9 +78,31 @@ def grid(area, keep_out, width, height, pitch_x, pitch_y, shift_y=0.0):
     return tiles.inside(area).not_interacting(keep_out)
 
 
+def room(area, metal, clearance, size, gap, width):
+    """The area's room at the clearance from the metal, cut into pieces of at
+    most size by size with the gap between them, and at least width wide."""
+    half = dbu(width / 2.0)
+    space = (area - metal.sized(dbu(clearance))).sized(-half).sized(half)
+    cuts = db.Region()
+    box = space.bbox()
+    pitch = dbu(size + gap)
+    for y in range(box.bottom - box.bottom % pitch, box.top, pitch):
+        for x in range(box.left - box.left % pitch, box.right, pitch):
+            cuts.insert(db.Box(x, y, x + dbu(size), y + dbu(size)))
+    return (space & cuts).sized(-half).sized(half)
+
+
 # Fill stays inside the seal ring. Metal fill keeps off the macros and keeps its
-# distance from the pad ring's own metal, device fill keeps off both.
+# distance from the pad ring's own metal, device fill keeps off both. Metal fill
+# starts at the bond pads' row; device fill reaches out to 6 um from the seal
+# ring's inner edge (its rule asks 4.9 um between Activ and the ring), so that
+# the strips beside the bond pads carry Activ and GatPoly too.
 inside = db.Region(die.enlarged(-dbu(args.seal_offset)))
+seal_shapes = db.Region(seal_top.begin_shapes_rec(seal.layer(39, 0))).merged()
+seal_inner = seal_shapes.holes()
+if seal_inner.count() != 1:
+    raise SystemExit(f"gds: the seal ring has {seal_inner.count()} inner edges, not 1")
+device_inside = seal_inner.sized(-dbu(6.0))
 macros = db.Region()
 ring = db.Region()
 outlines = db.Region()
@@ -102,7 +124,7 @@ for cell in layout.each_cell():
         ring_cells.update(cell.called_cells())
 margin = dbu(2.0)
 metal_free = inside - macros.merged().sized(margin)
-free = metal_free - ring.merged().sized(margin)
+free = device_inside - macros.merged().sized(margin) - ring.merged().sized(margin)
 outlines.merge()
 
 # metal fill: layer, tile width and height, pitch, distance from other metal
@@ -118,7 +140,8 @@ metals = [
 # Metal1 stays out of the rows, whose cells use it. Small squares then go into
 # the gaps that the first tiles leave.
 for number, width, height, pitch_x, pitch_y, space in metals:
-    keep_out = drawn(number, routing_cells | ring_cells).sized(dbu(space))
+    metal = drawn(number, routing_cells | ring_cells)
+    keep_out = metal.sized(dbu(space))
     if number == 8:
         keep_out += outlines.sized(dbu(space))
     tiles = grid(metal_free, keep_out, width, height, pitch_x, pitch_y)
@@ -126,13 +149,26 @@ for number, width, height, pitch_x, pitch_y, space in metals:
     gaps = grid(metal_free, keep_out + tiles.sized(dbu(space)), small, small, small + space, small + space)
     top.shapes(layer(number, 22)).insert(tiles)
     top.shapes(layer(number, 22)).insert(gaps)
-    print(f"gds: layer {number}: {tiles.count()} + {gaps.count()} fill shapes", flush=True)
+    # Between the core's wires the fixed grid leaves 800 um windows on Metal2 to
+    # Metal5 under the 25% coverage rule, so the room that is left, at 0.6 um
+    # from any metal, is cut into pieces of at most 4.4 um with 0.6 um gaps and
+    # at least 1 um wide.
+    pieces = db.Region()
+    if number in (10, 30, 50, 67):
+        pieces = room(metal_free, metal + tiles + gaps, 0.6, 4.4, 0.6, 1.0)
+        top.shapes(layer(number, 22)).insert(pieces)
+    print(f"gds: layer {number}: {tiles.count()} + {gaps.count()} + {pieces.count()} fill shapes",
+          flush=True)
 
-# Activ and GatPoly fill go only where no cell stands, in alternate rows
+# Activ and GatPoly fill go only where no cell stands, in alternate rows: Activ
+# tiles of 4.4 x 3.4 um, then 1.1 um on (the rules' distance between the two),
+# GatPoly bars of 5.0 x 3.4 um, then 1.1 um to the next row of Activ. Over these
+# strips that is 30% Activ and 33% GatPoly; the row cells' own GatPoly alone
+# leaves the die under the 15% global GatPoly density.
 keep_out = outlines.sized(dbu(1.1))
-activ = grid(free, keep_out, 3.4, 3.4, 5.0, 7.0)
+activ = grid(free, keep_out, 4.4, 3.4, 5.6, 9.0)
 top.shapes(layer(1, 22)).insert(activ)
-poly = grid(free, keep_out, 5.0, 1.4, 8.6, 7.0, 4.5)
+poly = grid(free, keep_out, 5.0, 3.4, 5.8, 9.0, 4.5)
 top.shapes(layer(5, 22)).insert(poly)
 print(f"gds: Activ {activ.count()} and GatPoly {poly.count()} fill shapes")
 
