@@ -179,4 +179,5 @@ for cell in list(layout.top_cells()):
 
 write_options = db.SaveLayoutOptions()
 write_options.write_context_info = False
+write_options.gds2_write_timestamps = False
 layout.write(args.out, write_options)
