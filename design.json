@@ -66,7 +66,8 @@
       "+test=parity +seed=7",
       "+test=ready +seed=8",
       "+test=scramble +seed=9 +afe_duty=0.35",
-      "+test=equalizer +seed=10"
+      "+test=equalizer +seed=10",
+      "+test=test_mode +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -544,7 +544,11 @@ The first frame after that is taken whole. The byte bus and the servo link
 send nothing until a track is finished or a window ends. The ``afe_clk`` side
 leaves reset through a two-flop synchronizer, so the first sample captured
 and counted is the one on the third rising edge of ``afe_clk`` after
-``rst_n`` rises, or the fourth where the synchronizer resolves late.
+``rst_n`` rises, or the fourth where the synchronizer resolves late. In test
+mode the synchronizers are bypassed and every domain runs on ``core_clk``, so
+the first sample captured and counted is the one on the first rising edge of
+``core_clk`` after ``rst_n`` rises. The servo link then runs on ``core_clk``
+too, with each frame bit held for a whole number of its cycles.
 
 Conflicts
 ---------

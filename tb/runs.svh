@@ -655,3 +655,33 @@ task automatic run_equalizer();
         bench_error("bench: too few detector ties");
     end
 endtask
+
+task automatic run_test_mode();
+    case_name("capture mode: the first window counts from the first core_clk edge after rst_n");
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    afe_a_gate = 1'b1;
+    afe_b_gate = 1'b1;
+    for (int index = 0; index < CAPTURE_ORIGIN; index++) begin
+        drive_capture_sample(index);
+    end
+    #(100.0);
+
+    // samples change 2 ns after each core_clk edge, and rst_n rises 1 ns after one
+    @(posedge core_clk);
+    #(1.0);
+    rst_n = 1'b1;
+    capture_checking = 1'b1;
+    #(1.0);
+    for (int index = CAPTURE_ORIGIN; index < CAPTURE_SAMPLES; index++) begin
+        drive_capture_sample(index);
+        @(posedge core_clk);
+        ring_time[index % RING] = $realtime;
+        #(2.0);
+    end
+    capture_checking = 1'b0;
+    if (capture_frames != 1) begin
+        bench_error($sformatf("test mode: %0d servo frames for one window", capture_frames));
+    end
+endtask

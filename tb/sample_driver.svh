@@ -198,11 +198,15 @@ initial begin : sample_driver
     end
     forever begin
         @(posedge afe_clk);
-        capture_samples();
-        -> sample_captured;
-        afe_drive_delay = real'($urandom_range(AFE_DRIVE_LATEST_PS, AFE_DRIVE_EARLIEST_PS)) / 1000.0;
-        #(afe_drive_delay);
-        drive_samples();
+
+        // test mode captures on core_clk, and its run drives the samples itself
+        if (test_mode !== 1'b1) begin
+            capture_samples();
+            -> sample_captured;
+            afe_drive_delay = real'($urandom_range(AFE_DRIVE_LATEST_PS, AFE_DRIVE_EARLIEST_PS)) / 1000.0;
+            #(afe_drive_delay);
+            drive_samples();
+        end
     end
 end
 

@@ -98,6 +98,7 @@ module weaverbird_tb;
     `include "chip_model.svh"
     `include "byte_checker.svh"
     `include "spi_host.svh"
+    `include "test_mode.svh"
 
     // clocks
     initial begin : core_clock
@@ -297,6 +298,7 @@ module weaverbird_tb;
             "ready": run_ready();
             "scramble": run_scramble();
             "equalizer": run_equalizer();
+            "test_mode": run_test_mode();
             default: bench_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
