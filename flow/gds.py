@@ -78,18 +78,61 @@ def grid(area, keep_out, width, height, pitch_x, pitch_y, shift_y=0.0):
     return tiles.inside(area).not_interacting(keep_out)
 
 
-def room(area, metal, clearance, size, gap, width):
-    """The area's room at the clearance from the metal, cut into pieces of at
-    most size by size with the gap between them, and at least width wide."""
+def opened(region, width):
+    """The region without the parts narrower than the width."""
     half = dbu(width / 2.0)
-    space = (area - metal.sized(dbu(clearance))).sized(-half).sized(half)
+    return region.sized(-half).sized(half).merged()
+
+
+def apart(first, second, gap):
+    """Whether two boxes are at least the gap apart, corner to corner too."""
+    dx = max(0, second.left - first.right, first.left - second.right)
+    dy = max(0, second.bottom - first.top, first.bottom - second.top)
+    return dx * dx + dy * dy >= gap * gap
+
+
+def room(area, metal, clearance, size, width, gap):
+    """Rectangles of fill in the area's room at the clearance from the metal,
+    at most size by size, at least width wide and at least gap apart."""
+    space = opened(area - metal.sized(dbu(clearance)), width)
     cuts = db.Region()
     box = space.bbox()
     pitch = dbu(size + gap)
     for y in range(box.bottom - box.bottom % pitch, box.top, pitch):
         for x in range(box.left - box.left % pitch, box.right, pitch):
             cuts.insert(db.Box(x, y, x + dbu(size), y + dbu(size)))
-    return (space & cuts).sized(-half).sized(half)
+    parts = opened(space & cuts, width)
+
+    # Other shapes give the largest of their horizontal and vertical slabs
+    # first, then each next one that keeps the gap to those already taken.
+    pieces = parts.rectangles().dup()
+    for polygon in parts.non_rectangles().each():
+        slabs = [piece.bbox() for mode in (db.Polygon.TD_htrapezoids, db.Polygon.TD_vtrapezoids)
+                 for piece in polygon.decompose_trapezoids(mode) if piece.is_box()]
+        slabs = [slab for slab in slabs if min(slab.width(), slab.height()) >= dbu(width)]
+        slabs.sort(key=lambda slab: slab.area(), reverse=True)
+        taken = []
+        for slab in slabs:
+            if all(apart(slab, other, dbu(gap)) for other in taken):
+                taken.append(slab)
+                pieces.insert(slab)
+
+    # Sizing the pad ring's slanted metal leaves corners off the 5 nm grid, so
+    # each piece is drawn in to the grid.
+    step = dbu(0.005)
+    snapped = db.Region()
+    for piece in pieces.each():
+        box = piece.bbox()
+        left = -(-box.left // step) * step
+        bottom = -(-box.bottom // step) * step
+        right = box.right // step * step
+        top = box.top // step * step
+        if min(right - left, top - bottom) >= dbu(width):
+            snapped.insert(db.Box(left, bottom, right, top))
+
+    # pieces of two shapes may still face across a corner
+    close = snapped.space_check(dbu(gap)).polygons()
+    return snapped - snapped.interacting(close)
 
 
 # Fill stays inside the seal ring. Metal fill keeps off the macros and keeps its
@@ -150,12 +193,13 @@ for number, width, height, pitch_x, pitch_y, space in metals:
     top.shapes(layer(number, 22)).insert(tiles)
     top.shapes(layer(number, 22)).insert(gaps)
     # Between the core's wires the fixed grid leaves 800 um windows on Metal2 to
-    # Metal5 under the 25% coverage rule, so the room that is left, at 0.6 um
-    # from any metal, is cut into pieces of at most 4.4 um with 0.6 um gaps and
-    # at least 1 um wide.
+    # Metal5 under the 25% coverage rule. The room that is left at 0.6 um from
+    # any metal is cut into rectangles of 1 to 4.4 um, 0.6 um apart. Rectangles
+    # alone keep the fill rules' width and space, which room of any shape,
+    # merged, can break across its corners.
     pieces = db.Region()
     if number in (10, 30, 50, 67):
-        pieces = room(metal_free, metal + tiles + gaps, 0.6, 4.4, 0.6, 1.0)
+        pieces = room(metal_free, metal + tiles + gaps, 0.6, 4.4, 1.0, 0.6)
         top.shapes(layer(number, 22)).insert(pieces)
     print(f"gds: layer {number}: {tiles.count()} + {gaps.count()} + {pieces.count()} fill shapes",
           flush=True)
