@@ -106,10 +106,12 @@ handoff: final
 	done
 	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
 
-# every check of the chip, from the RTL to the sealed GDS
+# every check of the chip, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: final clock-offset scan-shift four-state
-	signoff run signoff/weaverbird.toml --out build/signoff
+	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the checks of every landing
 .PHONY: ci bench-ci early-placed
