@@ -1,8 +1,17 @@
 name,figure,value
+weaverbird,bench_bist_cycles,5140
+weaverbird,bench_drain_cycles_per_byte,2
+weaverbird,bench_servo_latency_cycles,16.92
 weaverbird,cell_area_um2,610769
 weaverbird,core_area_um2,2.01534e+06
 weaverbird,die_area_um2,4.67424e+06
+weaverbird,excepted_endpoints,6866
+weaverbird,exceptions,20
 weaverbird,hold_slack_ns,0.002426
+weaverbird,max_delays_ns,7.2727
 weaverbird,period_ns,7.2727
 weaverbird,power_mw,65.5469
 weaverbird,setup_slack_ns,0.211461
+weaverbird,synth_cells,28557
+weaverbird,timed_endpoints,53007
+weaverbird,wire_length_um,1.8585e+06
