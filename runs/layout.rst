@@ -226,6 +226,9 @@ keeps the bond pad's pin alone.
 GDS, seal ring and fill
 -----------------------
 
+The fill below was later replaced by one that passes the density and fill
+rules, recorded with the whole sign-off run.
+
 The final stage writes the DEF and the database before extraction, then the
 kit's seal ring script draws a ring over the whole die (2,162 um), and the GDS
 is merged in KLayout from the DEF, the kit's cell, pad and memory layouts and

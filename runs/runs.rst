@@ -91,3 +91,21 @@ over the core. Records of the runs are in the files named in the last column.
      - 0 router; density and fill in the deck
      - 52.7%
      - signoff_groups
+   * - fill out to the seal ring, whole run
+     - sign-off
+     - +0.211
+     - 0.00
+     - +0.002 (fast, capture and shift)
+     -
+     - 4,099 off grid, 3,431 width, 1,333 space (metal fill)
+     - 52.7%
+     - whole_run
+   * - fill in rectangles, whole run
+     - sign-off
+     - +0.211
+     - 0.00
+     - +0.002 (fast, capture and shift)
+     -
+     - 0
+     - 52.7%
+     - whole_run

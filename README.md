@@ -12,19 +12,21 @@ SPI register port.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. It is routed, sealed and filled, with
-positive setup and hold slack in every mode at every corner, and LVS,
-equivalence, gate-level simulation, crossings and IR drop pass. Open are the
-metal density and fill rules of DRC, six mutants that no pin-level test
-reaches, the routing check's count of the bond pads, and one whole sign-off
-run: each group of checks was run on its own on this layout.
+The design is **not signed off**. A whole sign-off run from a clean checkout
+ends open: every check passes, DRC, LVS and timing in all four modes among
+them, except two. Five mutants that change nothing at the pins survive the
+testbench (25 of 30 are caught, the bar is 26), and the routing check counts
+the bond pads of the 42 signal pads as nets above Metal5 (a fault of the
+check). `signoff/pending` lists both with their figures.
 
 ## Targets
 
-Figures come from the sign-off command's runs on the layout of commit
-`6b122ad` (`make final`), from the bench runs named by their `+test` plusarg,
-and from the records in `runs/`. Timing rests on the kit's Liberty views of
-the SRAM macros.
+Figures come from the whole sign-off run of commit `69cd7b1` from a clean
+checkout (`make signoff`, recorded in `runs/whole_run.rst` and
+`runs/signoff.csv`), from the bench runs named by their `+test` plusarg, and
+from the records in `runs/`. Timing rests on the kit's Liberty views of the
+SRAM macros, and the fill, which lies in the GDS alone, is not in the
+extracted parasitics.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,13 +40,13 @@ the SRAM macros.
 | Die | square, set by the west and east pad rows or 53% utilization | 2,162 um, set by the pad rows; core 1,421.76 x 1,417.50 um, 52.7% used | floorplan record | met |
 | Scan chains | four, lengths within 5% | 1,169, 1,170, 1,169, 1,170 flops, shifted through in simulation | `make scan-shift` | met |
 | Reset state | no control output unknown | none unknown on RTL or placed netlist | `make four-state` | met |
-| Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at 45 mW | sign-off ir | met |
+| Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at the workload's 65.5 mW (45 mW in the core) | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the 42 signal pads' bond-pad pins are on TopMetal2 | sign-off routing | open (tool) |
-| DRC | clean | global GatPoly density 12.5% (15%), 14 fill windows under 25% on Metal2 to Metal5 | sign-off drc | open |
+| DRC | clean, density and fill rules included | 0 markers outside the kit's black boxes; global GatPoly density 15.69% (at least 15%), no 800 um window under 25% on Metal1 to Metal5 | sign-off drc | met |
 | LVS, equivalence to the synthesized netlist and to the RTL, gate-level simulation, crossings | clean | pass | sign-off | met |
 | Antennas, electrical limits, clocks | clean | pass | sign-off | met |
-| Coverage | 90% of lines and branches | pass | sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 24 of 30, 17 of 20 | sign-off mutants | open |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 25 of 30, 17 of 20 | sign-off mutants | open |
 
 RTL freeze: the RTL of commit `23b3871` is frozen. The outline is a die of
 2,162 x 2,162 um with a core of 1,421.76 x 1,417.50 um (2.015 mm2), set by the
@@ -55,14 +57,17 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the review table, the reference
 model, all RTL units at full size with unit benches, the self-checking
-top-level testbench with coverage, constraints for the four modes, synthesis
-with equivalence proofs of the synthesized and the placed netlists, scan
-insertion with a shift simulation through every chain, the clock trees with
-the SRAM clock offset, routing, and the GDS with seal ring and fill. Open:
-metal and poly fill to the density rules, the six surviving mutants, the
-routing check's count of the bond pads (a fault of the check, with the
-floorplan check standing in), and a whole sign-off run in one piece.
-`signoff/pending` lists each open item with its figure and reason.
+top-level testbench with coverage (eleven runs, one in test mode),
+constraints for the four modes, synthesis with equivalence proofs of the
+synthesized and the placed netlists, scan insertion with a shift simulation
+through every chain, the clock trees with the SRAM clock offset, routing,
+the GDS with seal ring and fill to the density rules, and a whole sign-off
+run from a clean checkout. Open: the five surviving mutants, which no test
+at the pins of a chip with good memories can catch, and the routing check's
+count of the bond pads (a fault of the check, with the floorplan check
+standing in). The locked limits plan 62,000 cells where the requirements ask
+for about 31,000; the size check passes at 27,399, and the row
+`planned_cells` in `signoff/pending` records the difference.
 
 ## Use
 
@@ -72,6 +77,7 @@ floorplan check standing in), and a whole sign-off run in one piece.
     make bench       # the top-level testbench under the sign-off command
     make final       # clock trees, routing, fill, seal ring and GDS
     make signoff     # the layout to GDS, then every sign-off check and the project's own
+                     # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
     make handoff     # GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners
 
 `make ci` is the test command, and `.ci/run` calls it. The build folder is
