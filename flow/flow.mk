@@ -110,6 +110,17 @@ clock-offset-fails: $(FLOW_BUILD)/cts/weaverbird.def
 	    > $(FLOW_BUILD)/cts/late.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by" $(FLOW_BUILD)/cts/late.log
 
+# the routed slack again with the GDS's metal fill as grounded neighbours, an
+# estimate that sign-off does not make
+.PHONY: fill-timing
+fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_boxes.py
+	mkdir -p $(FLOW_BUILD)/fill
+	$(PYTHON_EXE) flow/fill_boxes.py $< $(FLOW_BUILD)/fill/boxes.txt
+	FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt $(PNR) -exit flow/fill_timing.tcl \
+	    > $(FLOW_BUILD)/fill/fill_timing.log 2>&1 || { tail -20 $(FLOW_BUILD)/fill/fill_timing.log; exit 1; }
+	awk '/^fill timing:|^worst slack|^tns/ {print} /group core_clk/ {core = 1} \
+	    core && /\((MET|VIOLATED)\)/ {print "core_clk worst: " $$0; core = 0}' $(FLOW_BUILD)/fill/fill_timing.log
+
 picture-routed: runs/routed.png
 
 runs/routed.png: $(FLOW_BUILD)/final/weaverbird.def flow/picture.tcl

@@ -162,7 +162,24 @@ of 20 in control logic.
 Not checked
 -----------
 
-Fill lies in the GDS alone, so the extracted parasitics, and with them the
-slack and power above, leave out its coupling. The third pass keeps 0.6 um
-from signal wires, against 0.21 um between the wires themselves, and the
-slack was not judged again with fill.
+Fill lies in the GDS alone, so sign-off's extracted parasitics, and with
+them the slack and power above, leave out its coupling. The third pass keeps
+0.6 um from signal wires, against 0.21 um between the wires themselves.
+``make fill-timing`` bounds the effect with the flow's own extraction and
+timer at the slow corner: the 506,125 metal fill shapes become one grounded
+net, where the real fill floats. The flow's extraction reads the port nets
+far higher than sign-off does, so only the differences count::
+
+    fill timing: without fill
+    worst slack max -2.852
+    core_clk worst: u_core.u_channel_a.u_pilot.in_phase_1[24]$_DFFE_PP0P_/D ...  0.448 (MET)
+    fill timing: with 506125 fill boxes grounded
+    worst slack max -3.010
+    core_clk worst: u_core.u_channel_a.u_pilot.in_phase_1[24]$_DFFE_PP0P_/D ...  0.399 (MET)
+
+The worst path between registers loses 0.049 ns, and the worst path of all,
+from the scan input ``afe_b_sample[1]`` to the pilot demodulator (sign-off's
+worst at +0.211 ns), loses 0.158 ns. On sign-off's figures that path would
+keep about +0.05 ns with grounded fill. This is an estimate, not a sign-off
+result, and hold was not bounded this way beyond the flow's own figure,
+which moved by 0.011 ns.
