@@ -26,7 +26,9 @@ checkout (`make signoff`, recorded in `runs/whole_run.rst` and
 `runs/signoff.csv`), from the bench runs named by their `+test` plusarg, and
 from the records in `runs/`. Timing rests on the kit's Liberty views of the
 SRAM macros, and the fill, which lies in the GDS alone, is not in the
-extracted parasitics.
+extracted parasitics. Counted as grounded neighbours (`make fill-timing`, an
+estimate with the flow's own extraction), the fill takes 0.16 ns from the
+worst path, which would leave it at about +0.05 ns.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
