@@ -95,7 +95,7 @@ sign-off command `signoff` (1.6d) judges the results.
 | `tests/` | unit benches, the self-test fault bench, and vectors from the model |
 | `model/` | the bit-accurate reference model and its vector generator |
 | `constraints/` | SDC for func, bist, shift and capture |
-| `flow/` | floorplan, pad ring, macros, power grid, scan and placement scripts |
+| `flow/` | the layout scripts, from the floorplan and pad ring to the sealed and filled GDS, with the checks and estimates made on the layout |
 | `tools/` | the synthesis script, the equivalence job and the tool settings |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, design review |
