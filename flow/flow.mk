@@ -118,8 +118,10 @@ fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_b
 	$(PYTHON_EXE) flow/fill_boxes.py $< $(FLOW_BUILD)/fill/boxes.txt
 	FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt $(PNR) -exit flow/fill_timing.tcl \
 	    > $(FLOW_BUILD)/fill/fill_timing.log 2>&1 || { tail -20 $(FLOW_BUILD)/fill/fill_timing.log; exit 1; }
-	awk '/^fill timing:|^worst slack|^tns/ {print} /group core_clk/ {core = 1} \
-	    core && /\((MET|VIOLATED)\)/ {print "core_clk worst: " $$0; core = 0}' $(FLOW_BUILD)/fill/fill_timing.log
+	awk '/^fill timing:|^worst slack|^tns/ {print} /max_delay\/setup group core_clk/ {core = 1} \
+	    core && /\((MET|VIOLATED)\)/ {print "core_clk worst: " $$0; core = 0} \
+	    /^hold at the fast corner/ {hold = 1} \
+	    hold && /\((MET|VIOLATED)\)/ {print "hold: " $$0; hold = 0}' $(FLOW_BUILD)/fill/fill_timing.log
 
 picture-routed: runs/routed.png
 

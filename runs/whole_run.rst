@@ -173,13 +173,17 @@ far higher than sign-off does, so only the differences count::
     fill timing: without fill
     worst slack max -2.852
     core_clk worst: u_core.u_channel_a.u_pilot.in_phase_1[24]$_DFFE_PP0P_/D ...  0.448 (MET)
+    hold: u_core.u_buffer_b.u_table.write_data_q[10]$_DFF_PP0_/SCD ...  0.334 (MET)
     fill timing: with 506125 fill boxes grounded
     worst slack max -3.010
     core_clk worst: u_core.u_channel_a.u_pilot.in_phase_1[24]$_DFFE_PP0P_/D ...  0.399 (MET)
+    hold: u_core.u_buffer_b.u_table.write_data_q[10]$_DFF_PP0_/SCD ...  0.349 (MET)
 
-The worst path between registers loses 0.049 ns, and the worst path of all,
-from the scan input ``afe_b_sample[1]`` to the pilot demodulator (sign-off's
-worst at +0.211 ns), loses 0.158 ns. On sign-off's figures that path would
-keep about +0.05 ns with grounded fill. This is an estimate, not a sign-off
-result, and hold was not bounded this way beyond the flow's own figure,
-which moved by 0.011 ns.
+The worst path between registers loses 0.049 ns of setup slack, and the
+worst path of all, from the scan input ``afe_b_sample[1]`` to the pilot
+demodulator (sign-off's worst at +0.211 ns), loses 0.158 ns. On sign-off's
+figures that path would keep about +0.05 ns with grounded fill. The scan
+data pin with sign-off's least hold slack (+0.002 ns at the fast corner in
+capture and shift) gains 0.015 ns at the fast corner, because its clock and
+data slow alike and the data path is the longer. These are estimates, not
+sign-off results.
