@@ -177,3 +177,8 @@ max = 26
 [[goal]]
 figure = "bench_bist_cycles"
 max = 11999
+
+# outline fixed at RTL freeze: a square die of 2,162 um, set by the west and east pad rows
+[[goal]]
+figure = "die_area_um2"
+max = 4674244
