@@ -99,6 +99,7 @@ equiv-placed: build/equiv-placed/passed
 # views for chip integration: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner
 .PHONY: handoff
 handoff: final
+	rm -rf build/handoff
 	mkdir -p build/handoff
 	for corner in slow fast; do \
 	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
@@ -106,11 +107,36 @@ handoff: final
 	done
 	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
 
+# pad list of the final layout, compared with the interface chapter's ports
+PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+PAD_LIST := python3 flow/pad_list.py --lef $(PAD_LEF)/sg13g2_io.lef --lef $(PAD_LEF)/bondpad_70x70.lef
+PAD_LIST_BUILD ?= build/pad-list-fails
+
+.PHONY: pad-list pad-list-fails
+pad-list: build/final/weaverbird.def
+	$(PAD_LIST) --def $< --interface doc/interface.rst --out doc/pad_list.rst
+
+# the comparison must fail on a copy of the interface chapter with one port
+# renamed, and on one with the direction of one port flipped
+pad-list-fails: build/final/weaverbird.def
+	mkdir -p $(PAD_LIST_BUILD)
+	sed 's/``irq``/``interrupt``/' doc/interface.rst > $(PAD_LIST_BUILD)/renamed.rst
+	! cmp -s doc/interface.rst $(PAD_LIST_BUILD)/renamed.rst
+	$(PAD_LIST) --def $< --interface $(PAD_LIST_BUILD)/renamed.rst --out $(PAD_LIST_BUILD)/renamed_pads.rst \
+	    > $(PAD_LIST_BUILD)/renamed.log 2>&1; test $$? -eq 1
+	grep "^FAIL: port irq is in the layout but not in the interface chapter" $(PAD_LIST_BUILD)/renamed.log
+	grep "^FAIL: port interrupt is in the interface chapter but not in the layout" $(PAD_LIST_BUILD)/renamed.log
+	sed '/^   \* - ``fmt_ready``/,/^   \* - /s/^     - in$$/     - out/' doc/interface.rst > $(PAD_LIST_BUILD)/flipped.rst
+	! cmp -s doc/interface.rst $(PAD_LIST_BUILD)/flipped.rst
+	$(PAD_LIST) --def $< --interface $(PAD_LIST_BUILD)/flipped.rst --out $(PAD_LIST_BUILD)/flipped_pads.rst \
+	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
+	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
+
 # every check of the chip, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: final clock-offset scan-shift four-state
+signoff: final clock-offset scan-shift four-state pad-list pad-list-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the checks of every landing

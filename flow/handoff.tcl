@@ -8,12 +8,22 @@ if {$corner eq "fast"} {
 set out $build_dir/handoff
 file mkdir $out
 
-load_stage final
+read_libraries
+read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_propagated_clock [all_clocks]
 
 # parasitics and timing view
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/${design}_$corner.spef
+# the kit gives one set of extraction rules, so the slow session writes the
+# one SPEF and both sessions time the routed wires from it
+if {$corner eq "slow"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out/$design.spef
+}
+read_spef $out/$design.spef
+report_checks -path_delay max -to [get_ports fmt_valid] -format end -digits 3
 write_timing_model $out/${design}_$corner.lib
 
 # views that do not depend on the corner
@@ -21,7 +31,7 @@ if {$corner eq "slow"} {
     set layout_only {}
     foreach library [[ord::get_db] getLibs] {
         foreach master [$library getMasters] {
-            if {[$master getType] in {PAD_SPACER CORNER COVER COVER_BUMP} || [string match *FILL* [$master getType]]} {
+            if {[$master getType] in {PAD_SPACER CORNER COVER COVER_BUMP CORE_SPACER} || [string match *FILL* [$master getType]]} {
                 lappend layout_only [$master getName]
             }
         }

@@ -1,0 +1,317 @@
+Integration
+===========
+
+Weaverbird-RDC is one flat die on IHP SG13G2, 2,162 um square, with a single
+ring of 58 pads: 42 signal pads and 16 supply pads, four supply pads on each
+edge. Port functions and the board timing are defined in the interface
+chapter.
+
+Die and pads
+------------
+
+The die side is set by the west and east pad rows. Each holds 19 pad cells of
+80 um and a filler of 1 um on either side of its I/O supply pad, 1,522 um in
+all. The corner cells (180 um), the bond pads (70 um) and the seal ring band
+(70 um) add 320 um at each end, which gives 2,162 um. The north and south rows
+(11 and 9 pads) are centred on their edges. The core starts 50 um inside the
+pad cells, on the cell row grid, and leaves that band to the core supply ring.
+
+.. list-table:: Outline of the final layout, in um from the south-west die corner
+   :header-rows: 1
+
+   * - Item
+     - Extent
+   * - die
+     - (0, 0) to (2,162, 2,162)
+   * - seal ring band
+     - the outer 70 um of each side
+   * - bond pads
+     - 70 to 140 um from the die edge, centres at 105 um
+   * - pad cells and corners
+     - 140 to 320 um from the die edge
+   * - core
+     - (370.08, 370.44) to (1,791.84, 1,787.94), 1,421.76 x 1,417.50 um
+
+The seal ring is drawn by the kit's seal ring generator for the full die. Its
+shapes lie between 25.0 and 36.4 um from the die edge.
+
+Each pad cell has a bond pad of its own (bondpad_70x70) against its outer side,
+centred on the pad cell. The bond pad is 70 x 70 um, stacked from Metal2 to
+TopMetal2, with a passivation opening of 65.7 um square at its centre. The
+wire lands on TopMetal2. The bond pad pitch is 80 um, and 81 um on either
+side of each sg13g2_IOPadIOVdd pad, whose 1 um fillers clear the kit's contact
+and via rules.
+
+.. list-table:: Pad cells
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Count
+   * - sg13g2_IOPadIn
+     - inputs
+     - 24
+   * - sg13g2_IOPadOut30mA
+     - byte bus, servo link and their clocks (east)
+     - 14
+   * - sg13g2_IOPadOut16mA
+     - ``spi_miso``, ``irq``, ``bist_done``, ``bist_fail``
+     - 4
+   * - sg13g2_IOPadVdd, sg13g2_IOPadVss
+     - core supply, one of each per edge
+     - 4 and 4
+   * - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
+     - I/O supply, one of each per edge
+     - 4 and 4
+   * - sg13g2_Corner
+     - corners
+     - 4
+
+The gaps between the pads are closed with the kit's pad fillers, so the pad
+cells, fillers and corners form one continuous ring.
+
+Pad list
+--------
+
+The table below is generated from the final layout by ``flow/pad_list.py``
+(``make pad-list``), which also compares it with the port table of the
+interface chapter and fails on any difference in the ports, their widths,
+edges, directions or pad cells. Pads are numbered along each edge from the
+corner named in the table title. The offset is the distance of the pad centre
+from that corner, measured along the edge, and the bond pad centre is given in
+die coordinates. Budgets and their reference clocks are those of the interface
+chapter's board timing, which holds for a load of 10 pF on each output.
+
+.. include:: pad_list.rst
+
+Supply
+------
+
+The chip has two supplies. VDD and VSS feed the core, the SRAM macros and the
+vdd and vss rails of the pad ring. IOVDD and IOVSS feed the pad drivers and
+input stages through the iovdd and iovss rails.
+
+.. list-table:: Supply voltages at the sign-off corners
+   :header-rows: 1
+
+   * - Corner
+     - VDD (V)
+     - IOVDD (V)
+     - Temperature (C)
+   * - slow
+     - 1.08
+     - 3.0
+     - 125
+   * - typical
+     - 1.20
+     - 3.3
+     - 25
+   * - fast
+     - 1.32
+     - 3.6
+     - -40
+
+The pad cells abut through the fillers and corners, so the four rails of the
+pad ring run around the whole die. The I/O supply pads feed only these rails.
+Each core supply pad also feeds the core ring through a strap of its own. The
+ring is 15 um wide for each net on TopMetal1 and TopMetal2 and starts 4 um
+outside the core, and the grid on the two top metals carries the supply on to
+the cell rails and the macro straps.
+
+.. list-table:: Supply pads by edge
+   :header-rows: 1
+
+   * - Edge
+     - Core ring, VDD
+     - Core ring, VSS
+     - Pad ring only
+   * - west
+     - ``u_pad_west_vdd``, TopMetal2 strap
+     - ``u_pad_west_vss``, TopMetal2 strap
+     - ``u_pad_west_iovdd``, ``u_pad_west_iovss``
+   * - east
+     - ``u_pad_east_vdd``, TopMetal2 strap
+     - ``u_pad_east_vss``, TopMetal2 strap
+     - ``u_pad_east_iovdd``, ``u_pad_east_iovss``
+   * - north
+     - ``u_pad_north_vdd``, TopMetal2 strap
+     - ``u_pad_north_vss``, TopMetal1 strap
+     - ``u_pad_north_iovdd``, ``u_pad_north_iovss``
+   * - south
+     - ``u_pad_south_vdd``, TopMetal2 strap
+     - ``u_pad_south_vss``, TopMetal1 strap
+     - ``u_pad_south_iovdd``, ``u_pad_south_iovss``
+
+The static drop below holds with all 16 supply pads bonded, because it was
+computed with the four core supply pads of each rail as its sources. The I/O
+supply was not part of that analysis. The figures come from the whole sign-off
+run of commit ``69cd7b1``, recorded in the run record "Whole sign-off from a
+clean checkout" (section Result), at the workload's power.
+
+.. list-table:: Power and static IR drop, sign-off run of ``69cd7b1``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+   * - workload power
+     - 65.5 mW, of which 20.5 mW in the pads
+     -
+   * - static drop on VDD
+     - 1.88 mV (0.16%)
+     - 3% (36 mV)
+   * - static drop on VSS
+     - 2.00 mV (0.17%)
+     - 3% (36 mV)
+
+Power-up, reset and clocks
+--------------------------
+
+The design sets no order between VDD and IOVDD beyond the reset rules of the
+interface chapter, and the kit's pad documentation gives none. The chip has no power-on reset, so its registers and
+outputs are undefined until ``rst_n`` is asserted. A board brings the chip up
+as follows:
+
+1. Hold ``rst_n`` low while VDD and IOVDD come up, in either order.
+2. Start ``core_clk`` and ``afe_clk``. The release of ``rst_n`` passes a
+   two-flop synchronizer in each of these two clock domains, and ``afe_clk``
+   must not stop while ``rst_n`` is high.
+3. Release ``rst_n`` while ``spi_cs_n`` is high, and keep ``spi_cs_n`` high for
+   1 us after the release. The first SPI frame after that is taken whole.
+
+``rst_n`` is asserted asynchronously. While it is low, ``fmt_valid``,
+``fmt_block_start``, ``servo_frame``, ``servo_data``, ``spi_miso``, ``irq``,
+``bist_done`` and ``bist_fail`` are low. ``fmt_clk`` and ``servo_clk`` run
+while ``rst_n`` is high. The first sample taken after the release is the one on
+the third rising edge of ``afe_clk``, or the fourth where the synchronizer
+resolves late.
+
+.. list-table:: Clocks at the pins
+   :header-rows: 1
+
+   * - Clock
+     - Direction
+     - Frequency
+     - Waveform
+   * - ``core_clk``
+     - in
+     - 137.5 MHz (7.2727 ns), 25 MHz for scan shift
+     - 50% duty cycle in the constraints
+   * - ``afe_clk``
+     - in
+     - up to 80 MHz, free running
+     - high and low for at least 4 ns each
+   * - ``spi_clk``
+     - in
+     - up to 10 MHz, only inside a frame
+     - idle low (SPI mode 0), 50% duty cycle in the constraints
+   * - ``fmt_clk``
+     - out
+     - 68.75 MHz, ``core_clk`` divided by 2
+     - from a divider register
+   * - ``servo_clk``
+     - out
+     - 34.375 MHz, ``core_clk`` divided by 4
+     - from a divider register
+
+The interface chapter bounds the duty cycle of ``afe_clk`` alone. The design
+was timed with the other two input clocks at 50%.
+
+In normal operation a board must not:
+
+- drive ``test_mode`` or ``scan_en`` high, because the functional mode was
+  timed and verified with both held low,
+- stop ``afe_clk`` while ``rst_n`` is high,
+- start an SPI frame within 1 us of the release of ``rst_n``, or hold
+  ``spi_cs_n`` high for less than 200 ns between frames,
+- raise ``head_switch`` less than 4,096 ``afe_clk`` periods after its last
+  rising edge, or hold it high for less than two ``afe_clk`` periods,
+- load an output beyond 10 pF, the load at which the board timing holds.
+
+Hand-off views
+--------------
+
+``make handoff`` runs after the final stage and writes its views into
+``build/handoff``. The router reads the final database once for each corner,
+with the Liberty views of that corner and the constraints of the functional
+mode, so the timing views hold the functional mode alone. The slow session
+also writes the views that do not depend on the corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+     - Made by
+   * - ``weaverbird.gds``
+     - the final layout with seal ring and fill
+     - none
+     - copied from the final stage
+   * - ``weaverbird.lef``
+     - abstract of the die: a 2,162 um square block with its pins on
+       TopMetal2 at the bond pads, and obstructions over the rest
+     - none
+     - the router's abstract writer, in the slow session
+   * - ``weaverbird.v``
+     - netlist of the final database, with the pad cells, macros, tap cells
+       and clock tree, without the core fillers, bond pads, corners and pad
+       fillers
+     - none
+     - the router's netlist writer, in the slow session
+   * - ``weaverbird.sdc``
+     - the functional constraints as the timer read them, board loads of
+       10 pF and input driving cells included
+     - none
+     - the timer, in the slow session
+   * - ``weaverbird_slow.lib``, ``weaverbird_fast.lib``
+     - timing model of the chip at its pins, with the clock trees propagated
+       and the wires of ``weaverbird.spef``
+     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - the timer, from the final database, one session for each corner
+   * - ``weaverbird.spef``
+     - parasitics of the routed nets, coupling included
+     - one for both corners
+     - extraction of the final database with the platform's RC rules, in the
+       slow session
+   * - ``slow.log``, ``fast.log``
+     - the log of each session
+     -
+     -
+
+The views leave out the following:
+
+- The metal fill lies in the GDS alone and is in none of the other views, so
+  the SPEF has no coupling to it. The effect on the worst path is estimated in
+  the run record "Whole sign-off from a clean checkout" (section Not checked).
+- The platform has one set of extraction rules, so the SPEF carries no RC
+  corner of its own. Sign-off extracts its slow and fast corners with maximum
+  and minimum RC instead, so the views' delays can differ slightly from
+  sign-off's.
+- The Liberty models leave out the path exceptions that name a ``-through`` or
+  ``-to`` point, such as the bounds on the static outputs and on the clock
+  crossings, so they can be tighter than the chip.
+- The SRAM timing comes from the kit's Liberty views of the macros. The slow
+  session uses their 1.08 V, 125 C view and the fast session their 1.32 V,
+  -55 C view.
+- Each output drives 10 pF, above the Liberty capacitance limit of its pad
+  (2.1 pF for the 16 mA and 2.6 pF for the 30 mA pads at the slow corner) but
+  inside the pads' delay tables (15 and 30 pF). The Liberty models keep the
+  pads' own limits.
+- The LEF and the DEF give each supply net one pin, on its west bond pad. The
+  other three bond pads of each supply are in the pad list.
+
+Open items
+----------
+
+The sign-off has three open items. None of them changes the outline, the pads
+or the board timing.
+
+- The locked limits plan 62,000 cells, where the requirements ask for about
+  31,000. The design holds 27,399 synthesized logic cells at 14 equalizer
+  taps, and the size check's bar does not hold it near either figure.
+- The testbench catches 25 of 30 mutants, one short of the bar of 26 (85%). The
+  five survivors change nothing at the pins of a chip whose memories are good.
+- The routing check counts the bond pad of each of the 42 signal pads, which
+  is on TopMetal2, as a signal net above Metal5. No signal wire runs above
+  Metal5, so this is a fault of the check.

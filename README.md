@@ -98,5 +98,5 @@ sign-off command `signoff` (1.6d) judges the results.
 | `flow/` | the layout scripts, from the floorplan and pad ring to the sealed and filled GDS, with the checks and estimates made on the layout |
 | `tools/` | the synthesis script, the equivalence job and the tool settings |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes with the generated pad list |
 | `runs/` | the run table and the records of runs that decided something |
