@@ -8,3 +8,4 @@ export SYNTH EQUIV
 SYNTH_SCRIPT := tools/synth.tcl
 EQUIV_SCRIPT := tools/equiv.sh
 BENCH_RUNNER := tools/run_bench.sh
+MODEL_COMPARE := tools/compare_models.sh
