@@ -82,6 +82,11 @@ units:
 reference:
 	python3 model/check.py
 
+# the macros' fault model against the kit's functional model, on every run of the chip bench
+.PHONY: bench-models
+bench-models:
+	$(MODEL_COMPARE) both build/bench-models
+
 # equivalence of the placed netlist, with scan held off, and the RTL
 EQUIV_PLACED_RUN = $(EQUIV_SCRIPT) build/equiv-placed/run build/place/weaverbird.v build/synth/stages $(RTL)
 

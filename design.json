@@ -67,7 +67,8 @@
       "+test=ready +seed=8",
       "+test=scramble +seed=9 +afe_duty=0.35",
       "+test=equalizer +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6"
     ],
     "timescale": "1ns/1ps"
   },

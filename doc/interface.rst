@@ -512,6 +512,18 @@ those bits, which stay clear, and sets ENABLE_REFUSED. The other bits of the
 same write take effect. When the test ends every half is free and every
 block is marked missing, so nothing that the test wrote is ever sent.
 
+The testbench's ``bist_fault`` run shows the result of each macro at the
+pins. It runs with behavioural models of the two macro types that take a
+fault by plusarg. The head A track 2 macro has bits 17 and 18 of word 0x5A
+bridged, which only the checkerboard background finds. Bit 6 of word 0xC3 of
+the head B table macro is stuck at 1, which the solid background's first read
+of that word finds only if the even bits of the macro's pattern are written
+and compared as 0. Both self-tests of the run must end with ``bist_done``,
+``bist_fail`` and ``irq`` high and BIST_RESULT 0x0204 (bits 2 and 9). The
+second start must clear ``bist_done``, ``bist_fail``, BIST_DONE, BIST_FAIL
+and BIST_RESULT once it is accepted, as read at the pins and over SPI right
+after the write.
+
 Resets
 ------
 

@@ -53,6 +53,10 @@ Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
 Capture runs at 137.5 MHz with every input held and every output masked.
+A pattern takes 1,171 tester cycles: 1,170 shift cycles for the longest
+chain, during which the previous pattern's response is unloaded, and one
+capture cycle. At 25 MHz that is 46.8 us a pattern, and a test set of N
+patterns takes (N + 1) x 1,170 shift cycles plus N capture cycles.
 Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
 inputs that carry no scan data may be held at any level.
 
@@ -73,6 +77,43 @@ and ``scan_en`` low) with ``core_clk`` at up to 137.5 MHz:
    each macro: bits 0 to 3 head A track macros, bit 4 head A table, bits 5 to
    8 head B track macros, bit 9 head B table.
 
+A faulty macro sets its bit of BIST_RESULT, and ``bist_fail`` is high when
+any bit is set.
+
+.. list-table:: BIST_RESULT bits
+   :header-rows: 1
+
+   * - Bit
+     - Macro
+     - Instance
+   * - 0 to 3
+     - head A track macros 0 to 3 (256 x 32)
+     - ``u_core.u_buffer_a.u_track_0.u_macro`` to ``u_track_3.u_macro``
+   * - 4
+     - head A table (256 x 16)
+     - ``u_core.u_buffer_a.u_table.u_macro``
+   * - 5 to 8
+     - head B track macros 0 to 3 (256 x 32)
+     - ``u_core.u_buffer_b.u_track_0.u_macro`` to ``u_track_3.u_macro``
+   * - 9
+     - head B table (256 x 16)
+     - ``u_core.u_buffer_b.u_table.u_macro``
+
+A part with two faulty macros therefore reads those two bits
+set and the other eight clear, and reads the same again after a second
+start, whose acceptance clears BIST_RESULT, ``bist_done`` and
+``bist_fail``. The testbench's ``bist_fault`` run checks this at the pins
+and over SPI with a faulty head A track macro and a faulty head B table
+macro (BIST_RESULT 0x0204).
+
 ``bist_done`` and ``bist_fail`` hold until the next start or ``rst_n``. A
 start that is refused sets BIST_REFUSED (STATUS bit 10) and leaves
 ``bist_done`` low.
+
+Patterns
+--------
+
+No ATPG patterns and no fault-coverage figure are produced by this project.
+The chains are shifted through in simulation (``make scan-shift``) and every
+mode is timed at sign-off, but the stuck-at and transition coverage of the
+chains is known only once patterns are generated from the hand-off netlist.

@@ -22,9 +22,11 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/macros/sram_fault_model.sv", "tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+model = ["tb/macros/sram_fault_model.sv", "tb/macros/RM_IHPSG13_1P_256x16_c2_bm_bist.sv"]
 
 [[mode]]
 name = "func"

@@ -685,3 +685,65 @@ task automatic run_test_mode();
         bench_error($sformatf("test mode: %0d servo frames for one window", capture_frames));
     end
 endtask
+
+// pins, STATUS and BIST_RESULT after a self-test that found the given macros faulty
+task automatic check_bist_failure(input logic [9:0] faulty, input string what);
+    logic [15:0] data;
+
+    if (bist_done !== 1'b1 || bist_fail !== 1'b1 || irq !== 1'b1) begin
+        bench_error($sformatf("%s: bist_done %b bist_fail %b irq %b", what, bist_done, bist_fail, irq));
+    end
+    spi_read(ADDRESS_BIST_RESULT, data);
+    $display("NOTE %s: BIST_RESULT %h, expected %h", what, data, {6'd0, faulty});
+    if (data !== {6'd0, faulty}) begin
+        bench_error($sformatf("%s: BIST_RESULT %h, expected %h", what, data, {6'd0, faulty}));
+    end
+    spi_read(ADDRESS_STATUS, data);
+    if (data[5:3] !== 3'b110 || data[STATUS_BIST_FINISHED] !== 1'b1) begin
+        bench_error($sformatf("%s: STATUS %h", what, data));
+    end
+endtask
+
+task automatic run_bist_fault();
+    logic [9:0]  faulty;
+    logic [15:0] data;
+
+    faulty = faulty_macros();
+    case_name($sformatf("self-test with faults in the macros of BIST_RESULT bits %03h", faulty));
+    if (faulty == 10'd0) begin
+        bench_error("bist_fault: no +macro_fault plusarg gives a macro a fault");
+    end
+    apply_reset(100.0);
+    spi_write(ADDRESS_IRQ_ENABLE, 16'h1000);
+    set_control(16'h0100);
+    if (!bist_running) begin
+        bench_error("bench: the start was expected to be accepted");
+    end
+    wait_bist_done(150000.0);
+    check_bist_length();
+    wait_time(100.0);
+    check_bist_failure(faulty, "after the first self-test");
+
+    case_name("a second self-test clears the result at its start and finds the same macros");
+    spi_write(ADDRESS_STATUS, 16'h1000);
+    wait_time(200.0);
+    if (irq !== 1'b0) begin
+        bench_error("irq still high after BIST_FINISHED was cleared");
+    end
+    set_control(16'h0100);
+    if (!bist_running) begin
+        bench_error("bench: the second start was expected to be accepted");
+    end
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) begin
+        bench_error($sformatf("bist_done %b bist_fail %b right after an accepted start", bist_done, bist_fail));
+    end
+    spi_read(ADDRESS_STATUS, data);
+    if (data[5:3] !== 3'b001) begin
+        bench_error($sformatf("STATUS %h right after an accepted start", data));
+    end
+    expect_register(ADDRESS_BIST_RESULT, 16'h0000);
+    wait_bist_done(150000.0);
+    check_bist_length();
+    wait_time(100.0);
+    check_bist_failure(faulty, "after the second self-test");
+endtask

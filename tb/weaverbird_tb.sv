@@ -99,6 +99,7 @@ module weaverbird_tb;
     `include "byte_checker.svh"
     `include "spi_host.svh"
     `include "test_mode.svh"
+    `include "macro_faults.svh"
 
     // clocks
     initial begin : core_clock
@@ -299,6 +300,7 @@ module weaverbird_tb;
             "scramble": run_scramble();
             "equalizer": run_equalizer();
             "test_mode": run_test_mode();
+            "bist_fault": run_bist_fault();
             default: bench_error($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -136,10 +136,39 @@ module mbist_fault_tb;
         fail_last <= macro_fail;
     end
 
+    string      setting = "";
     string      fault = "none";
-    logic [7:0] fault_address = 8'h5A;
-    logic [7:0] victim_address = 8'h59;
+    logic [7:0] fault_address = 8'h00;
+    logic [7:0] victim_address = 8'h00;
     int         errors = 0;
+
+    // the words of the fault named by +macro_fault0, which the fault model checks in full
+    task automatic read_fault();
+        string fields [$];
+        int    first;
+
+        void'($value$plusargs("macro_fault0=%s", setting));
+        first = 0;
+        for (int i = 0; i <= setting.len(); i++) begin
+            if (i == setting.len() || setting[i] == ":") begin
+                fields.push_back((i > first) ? setting.substr(first, i - 1) : "");
+                first = i + 1;
+            end
+        end
+        if (fields.size() >= 2) begin
+            fault = fields[1];
+        end
+        if (fields.size() >= 3) begin
+            fault_address = 8'(fields[2].atohex());
+            victim_address = fault_address;
+        end
+        if (fault == "coupling" && fields.size() >= 5) begin
+            victim_address = 8'(fields[4].atohex());
+        end
+        if (fault == "address" && fields.size() >= 4) begin
+            victim_address = 8'(fields[3].atohex());
+        end
+    endtask
 
     task automatic run_test(input string what);
         int start_cycle;
@@ -188,9 +217,7 @@ module mbist_fault_tb;
     endtask
 
     initial begin
-        void'($value$plusargs("fault=%s", fault));
-        void'($value$plusargs("fault_address=%h", fault_address));
-        void'($value$plusargs("victim_address=%h", victim_address));
+        read_fault();
         rst_n = 1'b0;
         start = 1'b0;
         #(20.0);

@@ -1,0 +1,94 @@
+Surviving mutants
+=================
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more in
+control logic. Before the fault run the testbench caught 25 of the 30 (bar
+26) and 17 of the 20 (bar 14). The twelfth bench run (``+test=bist_fault``)
+puts a stuck-at-1 on an even bit of head B's table macro, which the solid
+background's first read finds. With the B table's even pattern bit stuck at 1
+the test writes and expects 1 on every even bit throughout, so the same fault
+goes unseen. That run catches mutant 4, and the testbench now catches 26 of
+30 and 17 of 20.
+
+.. list-table:: Mutants check, before and after the fault run
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - all modules
+     - 26 of 30
+     - 25
+     - 26
+   * - control logic
+     - 14 of 20
+     - 17
+     - 17
+
+Four mutants of the 30 survive. None of them changes an output of the chip
+in any mode, with good memories or with the fault model's faults, for the
+reasons below. Each was also applied by hand to a copy of the RTL and
+simulated beside the unchanged RTL from the same pins, over the eleven
+functional and test-mode runs of the time and six probe runs that cut the
+self-test with ``rst_n`` at 14 points (pulses of 1.5 ns between ``core_clk``
+edges among them), entered test mode in the checkerboard pass, rewrote the
+channel A coefficients and soft-reset the channel while it was stopped, and
+mixed random writes, resets, tracks and ``fmt_ready`` patterns. The 18
+output bits were compared every 0.5 ns and never differed. The comparison
+was seen to fail on a copy with the reset of ``fmt_valid`` removed (434
+mismatches in the ``resets`` run). That comparison bench is not part of the
+repository.
+
+.. list-table:: Survivors of the draw over all modules
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Why no test at the pins sees it
+   * - 0
+     - ``rtl/track_buffer.sv`` line 162, ``stream_read`` stuck at 1 in
+       head A's track read enable
+     - Head A reads a macro whenever it holds that half and the streamer's
+       half and block point at it, also while the streamer is idle. No write
+       changes, so no memory word differs. The read data is used only when
+       the streamer pushes a payload word, three cycles after the streamer
+       itself read that same macro at that address, and the half is always
+       held then. A later extra read lands after the capture. In test mode
+       the macro enables are held low.
+   * - 20
+     - ``rtl/clock_gate.sv`` line 9, channel A's clock gate enable stuck at 1
+     - The channel's pipeline is clocked while it is stopped, with no sample
+       valid and no clear active, after the drain edges have emptied every
+       valid flag. Only the equalizer's recoded coefficients and its output
+       move, and only when coefficients are written while stopped. The first
+       open edge after a restart reloads the coefficients with the first
+       sample, and the detector ignores an equalizer output not marked
+       valid. In test mode the gate's test input holds it open in both.
+   * - 21
+     - ``rtl/mbist_controller.sv`` line 142, the self-test clock enable
+       without reset
+     - After a self-test cut by ``rst_n`` the enable stays 1 until the next
+       test ends. Its only load is the self-test clock gate, which drives
+       the macros' self-test clock pins alone, and a macro uses that clock
+       only while its self-test enable is high. That enable is reset by the
+       same reset and rises three cycles after an accepted start, when the
+       clock enable is 1 in both.
+   * - 24
+     - ``rtl/track_buffer.sv`` line 133, head A's checkerboard broadcast
+       register without reset
+     - The register loads the controller's checkerboard bit, which reset
+       holds at 0, at every ``core_clk`` edge. In the functional modes the
+       internal reset is released through the two-flop synchronizer, so its
+       loads stay in reset while it differs. In test mode a reset pulse
+       between two edges leaves it at 1 for one cycle, when the macros'
+       self-test enables are low and every compare flag is clear.
+
+The RTL that the benches and the mutants check simulate has no scan chain:
+the chains exist only in the stitched netlist. There a scan reset test would
+expose 21 and 24 and a capture into head A's wrappers would expose 0, but no
+ATPG patterns are produced by this project (see the production test note).
+
+In the control-logic draw, three mutants survive: ``start_count[0]`` of head
+B's detector stuck at 1, and head A track 3's early self-test enable stuck at
+0, with a third as the mutants check lists it. That draw passes its bar.
