@@ -142,13 +142,13 @@ the cell rails and the macro straps.
      - ``u_pad_south_vss``, TopMetal1 strap
      - ``u_pad_south_iovdd``, ``u_pad_south_iovss``
 
-The static drop below holds with all 16 supply pads bonded, because it was
-computed with the four core supply pads of each rail as its sources. The I/O
-supply was not part of that analysis. The figures come from the whole sign-off
-run of commit ``69cd7b1``, recorded in the run record "Whole sign-off from a
-clean checkout" (section Result), at the workload's power.
+The static drop below was computed with the four core supply pads of each
+rail as its sources, so it assumes that all of them are bonded. The I/O
+supply was not part of that analysis. The figures come from the whole
+sign-off run of commit ``5c0ae56``, recorded in the run record "Whole
+sign-off with the memory fault run", at the workload's power.
 
-.. list-table:: Power and static IR drop, sign-off run of ``69cd7b1``
+.. list-table:: Power and static IR drop, sign-off run of ``5c0ae56``
    :header-rows: 1
 
    * - Figure
@@ -304,14 +304,12 @@ The views leave out the following:
 Open items
 ----------
 
-The sign-off has three open items. None of them changes the outline, the pads
-or the board timing.
+The sign-off has two open items. Neither changes the outline, the pads or
+the board timing.
 
 - The locked limits plan 62,000 cells, where the requirements ask for about
   31,000. The design holds 27,399 synthesized logic cells at 14 equalizer
   taps, and the size check's bar does not hold it near either figure.
-- The testbench catches 25 of 30 mutants, one short of the bar of 26 (85%). The
-  five survivors change nothing at the pins of a chip whose memories are good.
 - The routing check counts the bond pad of each of the 42 signal pads, which
   is on TopMetal2, as a signal net above Metal5. No signal wire runs above
   Metal5, so this is a fault of the check.

@@ -8,7 +8,7 @@ puts a stuck-at-1 on an even bit of head B's table macro, which the solid
 background's first read finds. With the B table's even pattern bit stuck at 1
 the test writes and expects 1 on every even bit throughout, so the same fault
 goes unseen. That run catches mutant 4, and the testbench now catches 26 of
-30 and 17 of 20.
+30 and 18 of 20 (the whole run of commit ``5c0ae56``).
 
 .. list-table:: Mutants check, before and after the fault run
    :header-rows: 1
@@ -24,7 +24,7 @@ goes unseen. That run catches mutant 4, and the testbench now catches 26 of
    * - control logic
      - 14 of 20
      - 17
-     - 17
+     - 18
 
 Four mutants of the 30 survive. None of them changes an output of the chip
 in any mode, with good memories or with the fault model's faults, for the
@@ -89,6 +89,7 @@ the chains exist only in the stitched netlist. There a scan reset test would
 expose 21 and 24 and a capture into head A's wrappers would expose 0, but no
 ATPG patterns are produced by this project (see the production test note).
 
-In the control-logic draw, three mutants survive: ``start_count[0]`` of head
-B's detector stuck at 1, and head A track 3's early self-test enable stuck at
-0, with a third as the mutants check lists it. That draw passes its bar.
+In the control-logic draw two mutants survive: ``start_count[0]`` of head B's
+detector stuck at 1 (``rtl/viterbi.sv`` line 113), and head A track 3's early
+self-test enable stuck at 0 (``rtl/sram_256x32.sv`` line 30). That draw
+passes its bar, and neither has been given a test of its own yet.

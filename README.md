@@ -12,23 +12,37 @@ SPI register port.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. A whole sign-off run from a clean checkout
-ends open: every check passes, DRC, LVS and timing in all four modes among
-them, except two. Five mutants that change nothing at the pins survive the
-testbench (25 of 30 are caught, the bar is 26), and the routing check counts
-the bond pads of the 42 signal pads as nets above Metal5 (a fault of the
-check). `signoff/pending` lists both with their figures.
+The design is **not signed off**. The whole sign-off run of commit `5c0ae56`
+from a clean checkout ends open with one open check: the routing check
+counts the bond pads of the 42 signal pads as nets above Metal5, which is a
+fault of the check. Every other check passes, DRC, LVS, mutants and timing
+in all four modes at all three corners among them. `signoff/pending` lists
+the open item with its figure.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit `69cd7b1` from a clean
-checkout (`make signoff`, recorded in `runs/whole_run.rst` and
+Figures come from the whole sign-off run of commit `5c0ae56` from a clean
+checkout (`make signoff`, recorded in `runs/fault_run.rst` and
 `runs/signoff.csv`), from the bench runs named by their `+test` plusarg, and
 from the records in `runs/`. Timing rests on the kit's Liberty views of the
 SRAM macros, and the fill, which lies in the GDS alone, is not in the
 extracted parasitics. Counted as grounded neighbours (`make fill-timing`, an
-estimate with the flow's own extraction), the fill takes 0.16 ns from the
-worst path, which would leave it at about +0.05 ns.
+estimate with the flow's own extraction, recorded in `runs/whole_run.rst`),
+the fill takes 0.16 ns from the worst path, which would leave it at about
++0.05 ns.
+
+The worst setup slack, +0.211 ns in func and bist at the slow corner, is on
+a scan data path: from the scan input `afe_b_sample[1]` to the scan data pin
+of a pilot demodulator register (`u_core.u_channel_a.u_pilot.amplitude_1[0]`),
+under the one-cycle bound on paths from `afe_clk` to `core_clk`. It cannot
+be exercised while `scan_en` is low. The worst functional path between
+registers is in the same pilot demodulator, from `step[2]` to
+`in_phase_1[24]` on `core_clk`, at +0.445 ns (func, bist and capture, slow
+corner). The least hold slack, +0.002 ns at the fast corner in capture and
+shift, is on a chain hop from `u_core.u_servo.servo_frame` to the scan data
+pin of `u_core.u_buffer_b.u_table.write_data_q[10]`. In func and bist the
+least hold slack is +0.103 ns at the fast corner, from `step[8]` to
+`amplitude_2[17]` in head B's pilot demodulator.
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
@@ -38,8 +52,9 @@ worst path, which would leave it at about +0.05 ns.
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 16.9 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | bench `bist` | met |
+| Self-test report | pass or fail for each macro over SPI | BIST_RESULT 0x0204 and `bist_fail` with faults in head A track 2 and head B's table, twice, cleared at the second start | bench `bist_fault` | met |
 | Size | about 31,000 cells | 27,399 logic cells at 14 taps (24,300 at 10) | sizing record | planned size corrected |
-| Die | square, set by the west and east pad rows or 53% utilization | 2,162 um, set by the pad rows; core 1,421.76 x 1,417.50 um, 52.7% used | floorplan record | met |
+| Die | square, set by the west and east pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows (4,674,244 um2); core 1,421.76 x 1,417.50 um, 52.7% used | floorplan record, sign-off goals | met |
 | Scan chains | four, lengths within 5% | 1,169, 1,170, 1,169, 1,170 flops, shifted through in simulation | `make scan-shift` | met |
 | Reset state | no control output unknown | none unknown on RTL or placed netlist | `make four-state` | met |
 | Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at the workload's 65.5 mW (45 mW in the core) | sign-off ir | met |
@@ -47,8 +62,8 @@ worst path, which would leave it at about +0.05 ns.
 | DRC | clean, density and fill rules included | 0 markers outside the kit's black boxes; global GatPoly density 15.69% (at least 15%), no 800 um window under 25% on Metal1 to Metal5 | sign-off drc | met |
 | LVS, equivalence to the synthesized netlist and to the RTL, gate-level simulation, crossings | clean | pass | sign-off | met |
 | Antennas, electrical limits, clocks | clean | pass | sign-off | met |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.8% of branches | sign-off coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 25 of 30, 17 of 20 | sign-off mutants | open |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
 
 RTL freeze: the RTL of commit `23b3871` is frozen. The outline is a die of
 2,162 x 2,162 um with a core of 1,421.76 x 1,417.50 um (2.015 mm2), set by the
@@ -59,17 +74,24 @@ freeze an RTL change needs a reason from a report, a review or a failing test.
 
 Closed: the specification and interface, the review table, the reference
 model, all RTL units at full size with unit benches, the self-checking
-top-level testbench with coverage (eleven runs, one in test mode),
-constraints for the four modes, synthesis with equivalence proofs of the
-synthesized and the placed netlists, scan insertion with a shift simulation
-through every chain, the clock trees with the SRAM clock offset, routing,
-the GDS with seal ring and fill to the density rules, and a whole sign-off
-run from a clean checkout. Open: the five surviving mutants, which no test
-at the pins of a chip with good memories can catch, and the routing check's
-count of the bond pads (a fault of the check, with the floorplan check
-standing in). The locked limits plan 62,000 cells where the requirements ask
-for about 31,000; the size check passes at 27,399, and the row
-`planned_cells` in `signoff/pending` records the difference.
+top-level testbench with coverage (twelve runs, one in test mode and one
+with faulty memories), a memory model that carries faults and matches the
+kit's model on every bench run (`make bench-models`), constraints for the
+four modes, synthesis with equivalence proofs of the synthesized and the
+placed netlists, scan insertion with a shift simulation through every chain,
+the clock trees with the SRAM clock offset, routing, the GDS with seal ring
+and fill to the density rules, the hand-off views, the integration notes with
+a pad list generated from the layout and compared with the interface chapter
+(`make pad-list`), and a whole sign-off run from a clean checkout. The
+testbench catches 26 of the 30 mutants drawn over all modules; the four
+survivors change no output, and `runs/mutants.rst` gives each one's place
+and why no test at the pins can see it.
+
+Open: the routing check's count of the bond pads (a fault of the check, with
+the floorplan check standing in). The locked limits plan 62,000 cells where
+the requirements ask for about 31,000; the size check passes at 27,399, and
+the row `planned_cells` in `signoff/pending` records the difference. Fill is
+not in sign-off's parasitics, and its effect on timing is only estimated.
 
 ## Use
 
@@ -80,7 +102,9 @@ for about 31,000; the size check passes at 27,399, and the row
     make final       # clock trees, routing, fill, seal ring and GDS
     make signoff     # the layout to GDS, then every sign-off check and the project's own
                      # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
-    make handoff     # GDS, LEF, netlist, SDC, and Liberty and SPEF at the slow and fast corners
+    make handoff     # GDS, LEF, netlist, SDC, SPEF, and Liberty at the slow and fast corners
+    make pad-list    # the pad list of the final layout, compared with the interface chapter
+    make bench-models  # every bench run on the fault model and on the kit's memory model
 
 `make ci` is the test command, and `.ci/run` calls it. The build folder is
 `build/`. The tools and their versions are listed in `tools/README.rst`, and the
@@ -91,7 +115,7 @@ sign-off command `signoff` (1.6d) judges the results.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench |
+| `tb/` | the top-level testbench and the memory fault model |
 | `tests/` | unit benches, the self-test fault bench, and vectors from the model |
 | `model/` | the bit-accurate reference model and its vector generator |
 | `constraints/` | SDC for func, bist, shift and capture |
