@@ -73,6 +73,26 @@ in ``signoff/pending`` as a fault of the check.
      - open: mutants, routing
      - open: routing
 
+The worst setup slack, +0.211 ns in func and bist at the slow corner, is on
+the path from the scan input ``afe_b_sample[1]`` to the scan data pin of
+``u_core.u_channel_a.u_pilot.amplitude_1[0]``, under the one-cycle bound on
+``afe_clk`` to ``core_clk`` paths, and is not exercised while ``scan_en`` is
+low. The worst functional path between registers is from ``step[2]`` to
+``in_phase_1[24]`` in head A's pilot demodulator, at +0.445 ns (slow corner,
+func, bist and capture). The least hold slack, +0.002 ns at the fast corner
+in capture and shift, ends on the scan data pin of
+``u_core.u_buffer_b.u_table.write_data_q[10]``, a chain hop from
+``u_core.u_servo.servo_frame``. In func and bist it is +0.103 ns, from
+``step[8]`` to ``amplitude_2[17]`` in head B's pilot demodulator. From the
+setup report of func at the slow corner::
+
+    Startpoint: u_core.u_channel_a.u_pilot.step[2]$_DFF_PP0_
+                (rising edge-triggered flip-flop clocked by core_clk)
+    Endpoint: u_core.u_channel_a.u_pilot.in_phase_1[24]$_DFFE_PP0P_
+              (rising edge-triggered flip-flop clocked by core_clk)
+    Path Group: core_clk
+                                            0.4448   slack (MET)
+
 The layout did not change: the slack in every mode and corner, the workload
 power (65.5 mW), the static drop (VDD 0.16%, VSS 0.17%), the density figures
 and the 16 recorded figures of ``runs/signoff.csv`` are those of the earlier
