@@ -93,6 +93,29 @@ the requirements ask for about 31,000; the size check passes at 27,399, and
 the row `planned_cells` in `signoff/pending` records the difference. Fill is
 not in sign-off's parasitics, and its effect on timing is only estimated.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It holds the RTL, the testbench with
+its memory fault model, the constraints of the four modes, and the flow that
+builds the sealed, filled GDS from them, with the sign-off configuration and
+the records of the runs. Its whole sign-off run from a clean checkout is
+recorded in `runs/release.rst`, in the commit that follows the tag.
+
+`make handoff` builds the layout if needed and writes the hand-off views into
+`build/handoff/`: the GDS, an abstract LEF of the die, the netlist, the
+functional SDC, one SPEF with coupling, and Liberty timing models of the chip
+at the slow and fast corners, timed with the built clock trees and the routed
+wires. The integration notes (`doc/integration.rst`) give the die, the pad
+list with each pad's bond-pad centre and board budget, the supplies,
+power-up, reset and clocks, and what each view holds and leaves out. The
+production test note (`doc/production_test.rst`) gives the scan chains and
+their shift time, the self-test sequence and the BIST_RESULT bit of each
+macro. No ATPG patterns are part of the release.
+
+Open in release 1.0: the routing check's count of the bond pads (a fault of
+the check), and the locked limits' planned cell count, which is twice the
+requirements' figure.
+
 ## Use
 
     make ci          # bench, coverage and mutants, flow to placement, equivalence, early sign-off, floorplan check
