@@ -101,7 +101,7 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
 
-# views for chip integration: GDS, LEF, netlist, SDC, and Liberty and SPEF at each corner
+# views for chip integration: GDS, LEF, netlist, SDC, one SPEF, and Liberty at each corner
 .PHONY: handoff
 handoff: final
 	rm -rf build/handoff

@@ -234,7 +234,7 @@ Hand-off views
 ``make handoff`` runs after the final stage and writes its views into
 ``build/handoff``. The router reads the final database once for each corner,
 with the Liberty views of that corner and the constraints of the functional
-mode, so the timing views hold the functional mode alone. The slow session
+mode, so the timing views hold the functional mode alone. The slow run
 also writes the views that do not depend on the corner.
 
 .. list-table::
@@ -252,30 +252,30 @@ also writes the views that do not depend on the corner.
      - abstract of the die: a 2,162 um square block with its pins on
        TopMetal2 at the bond pads, and obstructions over the rest
      - none
-     - the router's abstract writer, in the slow session
+     - the router's abstract writer, in the slow run
    * - ``weaverbird.v``
      - netlist of the final database, with the pad cells, macros, tap cells
        and clock tree, without the core fillers, bond pads, corners and pad
        fillers
      - none
-     - the router's netlist writer, in the slow session
+     - the router's netlist writer, in the slow run
    * - ``weaverbird.sdc``
      - the functional constraints as the timer read them, board loads of
        10 pF and input driving cells included
      - none
-     - the timer, in the slow session
+     - the timer, in the slow run
    * - ``weaverbird_slow.lib``, ``weaverbird_fast.lib``
      - timing model of the chip at its pins, with the clock trees propagated
        and the wires of ``weaverbird.spef``
      - slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-     - the timer, from the final database, one session for each corner
+     - the timer, from the final database, one run for each corner
    * - ``weaverbird.spef``
      - parasitics of the routed nets, coupling included
      - one for both corners
      - extraction of the final database with the platform's RC rules, in the
-       slow session
+       slow run
    * - ``slow.log``, ``fast.log``
-     - the log of each session
+     - the log of each run
      -
      -
 
@@ -292,13 +292,13 @@ The views leave out the following:
   ``-to`` point, such as the bounds on the static outputs and on the clock
   crossings, so they can be tighter than the chip.
 - The SRAM timing comes from the kit's Liberty views of the macros. The slow
-  session uses their 1.08 V, 125 C view and the fast session their 1.32 V,
+  run uses their 1.08 V, 125 C view and the fast run their 1.32 V,
   -55 C view.
 - Each output drives 10 pF, above the Liberty capacitance limit of its pad
   (2.1 pF for the 16 mA and 2.6 pF for the 30 mA pads at the slow corner) but
   inside the pads' delay tables (15 and 30 pF). The Liberty models keep the
   pads' own limits.
-- The LEF and the DEF give each supply net one pin, on its west bond pad. The
+- The LEF gives each supply net one pin, on its west bond pad. The
   other three bond pads of each supply are in the pad list.
 
 Open items

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# one corner a session, so that each view holds that corner's delays alone
+# one corner a run, so that each view holds that corner's delays alone
 set corner $::env(HANDOFF_CORNER)
 if {$corner eq "fast"} {
     set liberty_files $fast_liberty_files
@@ -16,8 +16,8 @@ source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
 # parasitics and timing view
-# the kit gives one set of extraction rules, so the slow session writes the
-# one SPEF and both sessions time the routed wires from it
+# the kit gives one set of extraction rules, so the slow run writes the
+# one SPEF and both runs time the routed wires from it
 if {$corner eq "slow"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/$design.spef

@@ -4,7 +4,7 @@ Memory clock offset
 The SRAM macros need their clock pins to lead the wrapper registers by at
 least 0.75 ns at the slow corner and 0.35 ns at the fast corner (Specification,
 Memories). The offset is measured by ``make clock-offset`` at each corner in a
-session of its own. It is taken as a hold check sees it, from the latest edge
+run of its own. It is taken as a hold check sees it, from the latest edge
 at the macro pin to the earliest edge at any register that drives the macro's
 inputs on that clock or captures its read data, so the 5% derates count
 against it. The figures below are the worst of the ten macros.
@@ -98,7 +98,7 @@ one chain serves both pins.
      - 1.08
      - 0.47
      - routed
-     - see the layout record
+     - see the record "Clock tree to sign-off"
 
 The placement estimate is pessimistic on the long branch wires, which the
 router lays on Metal4 and Metal5. The macro pins of head B arrive 0.8 ns
@@ -112,3 +112,7 @@ Fault check
 ``write_q`` register and expects the check to fail on that macro::
 
     FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by -0.383 ns at the slow corner (at least 0.75)
+
+The figures of this record come from the runs it describes, recorded at
+commit ``a62f546``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

@@ -102,7 +102,10 @@ run. The four surviving mutants and why no test at the pins sees them are in
 Not checked
 -----------
 
-Fill is still outside sign-off's parasitics, bounded only by the estimate in
+The comparison of the final netlist with the RTL proves 4,656 of the 4,674
+register next states. The other 18, bits of ``product`` in head A's pilot
+demodulator, rest on 64 random runs of 20,000 cycles without a difference,
+not on a proof, and the comparison holds ``scan_en`` at 0. Fill is still outside sign-off's parasitics, bounded only by the estimate in
 ``runs/whole_run.rst``. The fault model is compared with the kit's model on
 the accesses this chip makes, not on every input the macro takes, and the
 kit's timing view is not compared with either.

@@ -158,7 +158,7 @@ Supply pads
 
 With the ring drawn by ``add_pdn_ring -connect_to_pads``, no strap reached any
 pad of the north and south rows or the VDD pads of the west and east rows,
-because the strap of the other net already took the pad's width:
+because the strap of the other net already took the pad's width::
 
     north vdd MX own-net shapes on pad: 0
     west vdd MXR90 own-net shapes on pad: 0
@@ -193,3 +193,7 @@ chains cross domains by location and the scan data pins are timed although
 tree, which must clock the macros ahead of their wrapper registers (Specification,
 Memories). The
 netlist was not yet complete, so the figures will move.
+
+The figures of this record come from the runs it describes, recorded at
+commit ``650efa0``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

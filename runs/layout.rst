@@ -340,3 +340,7 @@ Not checked
 The antenna check cannot see the inputs of the bond pads and the output pads,
 whose LEF has no gate area. Hold in the test modes is met at sign-off but not
 kept in hand by the flow.
+
+The figures of this record come from the runs it describes, recorded at
+commit ``f3c7e93``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

@@ -28,17 +28,9 @@ goes unseen. That run catches mutant 4, and the testbench now catches 26 of
 
 Four mutants of the 30 survive. None of them changes an output of the chip
 in any mode, with good memories or with the fault model's faults, for the
-reasons below. Each was also applied by hand to a copy of the RTL and
-simulated beside the unchanged RTL from the same pins, over the eleven
-functional and test-mode runs of the time and six probe runs that cut the
-self-test with ``rst_n`` at 14 points (pulses of 1.5 ns between ``core_clk``
-edges among them), entered test mode in the checkerboard pass, rewrote the
-channel A coefficients and soft-reset the channel while it was stopped, and
-mixed random writes, resets, tracks and ``fmt_ready`` patterns. The 18
-output bits were compared every 0.5 ns and never differed. The comparison
-was seen to fail on a copy with the reset of ``fmt_valid`` removed (434
-mismatches in the ``resets`` run). That comparison bench is not part of the
-repository.
+reasons below, which follow from the RTL. No bench run in the repository
+shows a difference for any of them, and the reasoning is not backed by a
+committed simulation that compares each mutant with the RTL.
 
 .. list-table:: Survivors of the draw over all modules
    :header-rows: 1
@@ -92,4 +84,4 @@ ATPG patterns are produced by this project (see the production test note).
 In the control-logic draw two mutants survive: ``start_count[0]`` of head B's
 detector stuck at 1 (``rtl/viterbi.sv`` line 113), and head A track 3's early
 self-test enable stuck at 0 (``rtl/sram_256x32.sv`` line 30). That draw
-passes its bar, and neither has been given a test of its own yet.
+passes its bar, and neither has a test of its own.

@@ -57,3 +57,7 @@ hold misses in func and bist are the SRAM inputs, whose clock pins are not
 yet clocked ahead of the wrapper registers. That offset comes with the clock
 tree and is not judged here. Clocks are ideal, so no insertion delay or skew
 is included. TNS is 0 in every mode after the fix.
+
+The figures of this record come from the runs it describes, recorded at
+commit ``650efa0``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

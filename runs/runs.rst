@@ -21,7 +21,7 @@ over the core. Records of the runs are in the files named in the last column.
      - Record
    * - 10 taps
      - synthesis
-     - -0.80 (estimate)
+     - -0.97 (estimate)
      -
      -
      -

@@ -3,7 +3,7 @@ First sign-off of the routed chip
 
 The routed, sealed and filled layout of ``make final`` was judged by the
 sign-off command group by group, each group in a run of its own, because a
-whole run with the decks takes over an hour. Every figure below is from those
+whole run with the decks takes about an hour. Every figure below is from those
 runs on the same layout.
 
 .. list-table::
@@ -87,3 +87,7 @@ The ``rtl`` check first failed on 3,218 registers with scan free, and passes
 7 of 7 with scan held off. The main figures were then recorded in
 ``runs/signoff.csv`` by the sign-off command. Not run: a whole sign-off run
 in one piece.
+
+The figures of this record come from the runs it describes, recorded at
+commit ``7f60d06``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

@@ -42,3 +42,7 @@ The locked limits give a planned size of 62,000 cells, twice the figure of
 the requirements. The size check's bar of 1.5 times that figure therefore
 does not hold the design near 31,000, and the difference is listed as an
 open item.
+
+The figures of this record come from the runs it describes, recorded at
+commit ``650efa0``. The current sign-off figures are in ``runs/signoff.csv`` and
+the record "Whole sign-off with the memory fault run".

@@ -46,21 +46,21 @@ least hold slack is +0.103 ns at the fast corner, from `step[8]` to
 
 | Target | Required | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup, every mode | 137.5 MHz at 1.08 V, 125 C, 5% OCV, 220 ps | slack +0.21 ns func and bist, +0.45 capture, +1.93 shift (slow); all positive at typical and fast | sign-off slack, routed | met |
+| Core clock, setup, every mode | 137.5 MHz at 1.08 V, 125 C, 5% OCV, 220 ps | slack +0.21 ns func and bist, +0.445 capture, +1.93 shift (slow); all positive at typical and fast | sign-off slack, routed | met |
 | Hold, slow and fast corners | 50 ps uncertainty | slack +0.32 ns func (slow), +0.10 (fast); +0.002 ns capture and shift (fast) | sign-off slack, routed | met |
 | SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.08 ns slow, 0.47 ns fast | `make clock-offset` | met |
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 16.9 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | bench `bist` | met |
 | Self-test report | pass or fail for each macro over SPI | BIST_RESULT 0x0204 and `bist_fail` with faults in head A track 2 and head B's table, twice, cleared at the second start | bench `bist_fault` | met |
-| Size | about 31,000 cells | 27,399 logic cells at 14 taps (24,300 at 10) | sizing record | planned size corrected |
-| Die | square, set by the west and east pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows (4,674,244 um2); core 1,421.76 x 1,417.50 um, 52.7% used | floorplan record, sign-off goals | met |
+| Size | about 31,000 cells | 27,399 logic cells at 14 taps (24,300 at 10) | record "Sizing the equalizer" | met; the locked plan of 62,000 cells is open |
+| Die | square, set by the west and east pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows (4,674,244 um2); core 1,421.76 x 1,417.50 um, 52.7% used | record "Floorplan and placement", sign-off goals | met |
 | Scan chains | four, lengths within 5% | 1,169, 1,170, 1,169, 1,170 flops, shifted through in simulation | `make scan-shift` | met |
 | Reset state | no control output unknown | none unknown on RTL or placed netlist | `make four-state` | met |
 | Static IR drop | at most 3% per rail | 0.16% VDD, 0.17% VSS at the workload's 65.5 mW (45 mW in the core) | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the 42 signal pads' bond-pad pins are on TopMetal2 | sign-off routing | open (tool) |
 | DRC | clean, density and fill rules included | 0 markers outside the kit's black boxes; global GatPoly density 15.69% (at least 15%), no 800 um window under 25% on Metal1 to Metal5 | sign-off drc | met |
-| LVS, equivalence to the synthesized netlist and to the RTL, gate-level simulation, crossings | clean | pass | sign-off | met |
+| LVS, equivalence to the synthesized netlist and to the RTL, gate-level simulation, crossings | clean | pass; 18 of 4,674 register next states (head A pilot `product` bits) rest on 64 random runs of 20,000 cycles, not on a proof | sign-off | met |
 | Antennas, electrical limits, clocks | clean | pass | sign-off | met |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | sign-off mutants | met |
@@ -139,11 +139,11 @@ sign-off command `signoff` (1.6d) judges the results.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench and the memory fault model |
-| `tests/` | unit benches, the self-test fault bench, and vectors from the model |
+| `tests/` | unit benches, the self-test fault bench, the scan shift and four-state benches, and vectors from the model |
 | `model/` | the bit-accurate reference model and its vector generator |
 | `constraints/` | SDC for func, bist, shift and capture |
 | `flow/` | the layout scripts, from the floorplan and pad ring to the sealed and filled GDS, with the checks and estimates made on the layout |
 | `tools/` | the synthesis script, the equivalence job and the tool settings |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface, design review, integration notes with the generated pad list |
+| `doc/` | specification, interface, design review, production test note, integration notes with the generated pad list |
 | `runs/` | the run table and the records of runs that decided something |
