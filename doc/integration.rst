@@ -145,10 +145,10 @@ the cell rails and the macro straps.
 The static drop below was computed with the four core supply pads of each
 rail as its sources, so it assumes that all of them are bonded. The I/O
 supply was not part of that analysis. The figures come from the whole
-sign-off run of commit ``5c0ae56``, recorded in the run record "Whole
-sign-off with the memory fault run", at the workload's power.
+sign-off run of the release commit ``75b37b8``, recorded in the run record
+"Release 1.0", at the workload's power.
 
-.. list-table:: Power and static IR drop, sign-off run of ``5c0ae56``
+.. list-table:: Power and static IR drop, sign-off run of ``75b37b8``
    :header-rows: 1
 
    * - Figure
@@ -168,9 +168,9 @@ Power-up, reset and clocks
 --------------------------
 
 The design sets no order between VDD and IOVDD beyond the reset rules of the
-interface chapter, and the kit's pad documentation gives none. The chip has no power-on reset, so its registers and
-outputs are undefined until ``rst_n`` is asserted. A board brings the chip up
-as follows:
+interface chapter, and the kit's pad documentation gives none. The chip has
+no power-on reset, so its registers and outputs are undefined until
+``rst_n`` is asserted. A board brings the chip up as follows:
 
 1. Hold ``rst_n`` low while VDD and IOVDD come up, in either order.
 2. Start ``core_clk`` and ``afe_clk``. The release of ``rst_n`` passes a

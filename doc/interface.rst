@@ -307,10 +307,6 @@ or soft reset.
 
 For each window and each head, with ``x`` the samples of the window:
 
-The phase advances by the current PILOT_INC_t after each group, so a write
-takes effect from the next group, and the window in which it falls mixes the
-two values.
-
 1. The samples are summed in groups of 16, ``d[m] = x[16m] + ... + x[16m+15]``,
    m = 0 to 255.
 2. For tone t (1 and 2) the phase is ``p[t][m] = m * PILOT_INC_t mod 2^16``.
@@ -323,10 +319,14 @@ two values.
    bits signed. The sum ``A[1] + A[2]`` is shifted right by 8 and saturated
    to 16 bits unsigned.
 
+The phase advances by the current PILOT_INC_t after each group, so a write
+takes effect from the next group, and the window in which it falls mixes the
+two values.
+
 A head's result is valid when its read gate was high for all 4,096 samples
 and its channel was enabled and out of soft reset in every core cycle from
-the first sample of the window to the last. An
-invalid result still carries the difference and sum as computed.
+the first sample of the window to the last. An invalid result still carries
+the difference and sum as computed.
 
 SPI register port
 -----------------
@@ -548,19 +548,21 @@ Resets
 
 ``rst_n`` is asserted asynchronously and released synchronously inside each
 clock domain. The two sides of a FIFO are released in either order, and
-samples written before the core side is released are still delivered. Outputs go to their reset values at once: ``fmt_valid``,
+samples written before the core side is released are still delivered.
+Outputs go to their reset values at once: ``fmt_valid``,
 ``fmt_block_start``, ``servo_frame``, ``servo_data``, ``spi_miso``, ``irq``,
-``bist_done`` and ``bist_fail`` are low. After ``rst_n`` rises the chip takes
-no SPI frame for 1 us, so the host must keep ``spi_cs_n`` high for that time.
-The first frame after that is taken whole. The byte bus and the servo link
-send nothing until a track is finished or a window ends. The ``afe_clk`` side
-leaves reset through a two-flop synchronizer, so the first sample captured
-and counted is the one on the third rising edge of ``afe_clk`` after
-``rst_n`` rises, or the fourth where the synchronizer resolves late. In test
-mode the synchronizers are bypassed and every domain runs on ``core_clk``, so
-the first sample captured and counted is the one on the first rising edge of
-``core_clk`` after ``rst_n`` rises. The servo link then runs on ``core_clk``
-too, with each frame bit held for a whole number of its cycles.
+``bist_done`` and ``bist_fail`` are low. After ``rst_n`` rises the chip
+takes no SPI frame for 1 us, so the host must keep ``spi_cs_n`` high for
+that time. The first frame after that is taken whole. The byte bus and the
+servo link send nothing until a track is finished or a window ends. The
+``afe_clk`` side leaves reset through a two-flop synchronizer, so the first
+sample captured and counted is the one on the third rising edge of
+``afe_clk`` after ``rst_n`` rises, or the fourth where the synchronizer
+resolves late. In test mode the synchronizers are bypassed and every domain
+runs on ``core_clk``, so the first sample captured and counted is the one on
+the first rising edge of ``core_clk`` after ``rst_n`` rises. The servo link
+then runs on ``core_clk`` too, with each frame bit held for a whole number
+of its cycles.
 
 Conflicts
 ---------

@@ -104,12 +104,13 @@ rising edge of ``afe_clk`` straight from the pads into one of eight FIFO
 entries of 8 bits, so the capture edge is also the write edge. The write
 pointer crosses to ``core_clk`` in Gray code through a two-flop
 synchronizer, and the read side pops one entry per core cycle whenever the
-FIFO is not empty. The read pointer crosses back the same way, for the overflow assertion alone, so synthesis removes that crossing. At 80 MHz the
+FIFO is not empty. The read pointer crosses back the same way, for the
+overflow assertion alone, so synthesis removes that crossing. At 80 MHz the
 FIFO holds at most three entries, and it can never fill while ``afe_clk`` is
 slower than ``core_clk``. The marker bit is set on the entry written on the
 first ``afe_clk`` edge after the synchronized rising edge of
-``head_switch``. One synchronizer serves both heads, so their markers fall on
-the same sample pair.
+``head_switch``. One synchronizer serves both heads, so their markers fall
+on the same sample pair.
 
 The FIFO read side stays on the ungated ``core_clk`` and keeps popping while
 its channel is disabled or in soft reset. The datapath then sees no valid
@@ -161,9 +162,9 @@ alignment, so no byte is decoded outside a track. A marker drops the
 alignment before its bit is shifted in, so no code word spans a head switch,
 and the bit that carries a marker gives the marker event alone, so a comma
 that it completes is not taken. After reset or clear the window holds zeros.
-The byte of a code word with a violation has no defined value. The framer gives at most one
-event per cycle: a marker, a sync (comma), or a decoded byte with its
-violation flag.
+The byte of a code word with a violation has no defined value. The framer
+gives at most one event per cycle: a marker, a sync (comma), or a decoded
+byte with its violation flag.
 
 Writer
 ~~~~~~
@@ -184,13 +185,13 @@ bad at its first payload violation, even if it is cut short later.
 At a marker the writer drops the open block, hands its half to the streamer
 and takes the other half. When it holds no half at a marker (after reset, an
 overflow, a disable or a soft reset) it tries the half after the one that it
-last handed over, half 0 after reset. A_ENABLE low or A_SOFT_RESET high (B for head B)
-stops the channel: the writer drops the open block, frees its half, and waits
-for its requests to drain. It reports idle once nothing is in flight, and the
-channel's clock gate then closes. While soft reset is high the gate stays
-open and the equalizer, detector, framer and writer are cleared
-synchronously. The request registers towards the track buffer and the
-channel control are on the ungated clock.
+last handed over, half 0 after reset. A_ENABLE low or A_SOFT_RESET high (B
+for head B) stops the channel: the writer drops the open block, frees its
+half, and waits for its requests to drain. It reports idle once nothing is
+in flight, and the channel's clock gate then closes. While soft reset is
+high the gate stays open and the equalizer, detector, framer and writer are
+cleared synchronously. The request registers towards the track buffer and
+the channel control are on the ungated clock.
 
 Pilot demodulator
 ~~~~~~~~~~~~~~~~~

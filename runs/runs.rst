@@ -118,3 +118,12 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.7%
      - fault_run
+   * - release 1.0, whole run
+     - sign-off
+     - +0.211
+     - 0.00
+     - +0.002 (fast, capture and shift)
+     -
+     - 0
+     - 52.7%
+     - release

@@ -12,17 +12,17 @@ SPI register port.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The whole sign-off run of commit `5c0ae56`
-from a clean checkout ends open with one open check: the routing check
-counts the bond pads of the 42 signal pads as nets above Metal5, which is a
-fault of the check. Every other check passes, DRC, LVS, mutants and timing
+The design is **not signed off**. The whole sign-off run of the release
+commit `75b37b8` (release 1.0) from a clean checkout ends open with one open
+check: the routing check counts the bond pads of the 42 signal pads as nets
+above Metal5, which is a fault of the check. Every other check passes, DRC, LVS, mutants and timing
 in all four modes at all three corners among them. `signoff/pending` lists
 the open item with its figure.
 
 ## Targets
 
-Figures come from the whole sign-off run of commit `5c0ae56` from a clean
-checkout (`make signoff`, recorded in `runs/fault_run.rst` and
+Figures come from the whole sign-off run of the release commit `75b37b8` from
+a clean checkout (`make signoff`, recorded in `runs/release.rst` and
 `runs/signoff.csv`), from the bench runs named by their `+test` plusarg, and
 from the records in `runs/`. Timing rests on the kit's Liberty views of the
 SRAM macros, and the fill, which lies in the GDS alone, is not in the
@@ -95,11 +95,12 @@ not in sign-off's parasitics, and its effect on timing is only estimated.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It holds the RTL, the testbench with
-its memory fault model, the constraints of the four modes, and the flow that
+Release 1.0 is commit `75b37b8`, tagged `v1.0`. It holds the RTL, the
+testbench with its memory fault model, the constraints of the four modes, and the flow that
 builds the sealed, filled GDS from them, with the sign-off configuration and
-the records of the runs. Its whole sign-off run from a clean checkout is
-recorded in `runs/release.rst`, in the commit that follows the tag.
+the records of the runs. Its whole sign-off run from a clean checkout ends
+SIGNOFF OPEN with 28 checks passed and the routing check open, and is
+recorded in `runs/release.rst`, committed after the tag.
 
 `make handoff` builds the layout if needed and writes the hand-off views into
 `build/handoff/`: the GDS, an abstract LEF of the die, the netlist, the
