@@ -15,8 +15,8 @@ SPI register port.
 The design is **not signed off**. The whole sign-off run of the release
 commit `75b37b8` (release 1.0) from a clean checkout ends open with one open
 check: the routing check counts the bond pads of the 42 signal pads as nets
-above Metal5, which is a fault of the check. Every other check passes, DRC, LVS, mutants and timing
-in all four modes at all three corners among them. `signoff/pending` lists
+above Metal5, which is a fault of the check. Every other check passes, DRC,
+LVS, mutants and timing in all four modes at all three corners among them. `signoff/pending` lists
 the open item with its figure.
 
 ## Targets
