@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/eco build/handoff build/handoff-1.0 build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -101,16 +101,18 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
 
-# views for chip integration: GDS, LEF, netlist, SDC, one SPEF, and Liberty at each corner
+# views of the ECO chip for chip integration: GDS, LEF, netlist, SDC, one SPEF,
+# and Liberty at each corner (make handoff-1.0 writes those of release 1.0)
 .PHONY: handoff
-handoff: final
-	rm -rf build/handoff
-	mkdir -p build/handoff
+handoff: eco-final
+	rm -rf build/handoff build/eco/handoff
+	mkdir -p build/eco/handoff
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
-	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
+	    FLOW_BUILD=build/eco HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/eco/handoff/$$corner.log 2>&1 \
+	        || { tail -20 build/eco/handoff/$$corner.log; exit 1; }; \
 	done
-	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
+	cp build/eco/final/weaverbird.gds build/eco/handoff/weaverbird.gds
+	mv build/eco/handoff build/handoff
 
 # pad list of the final layout, compared with the interface chapter's ports
 PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -137,11 +139,13 @@ pad-list-fails: build/final/weaverbird.def
 	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
 	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
 
-# every check of the chip, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# every check of release 1.0 and then of the ECO chip, from the RTL to the
+# sealed GDS; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff: final clock-offset scan-shift four-state pad-list pad-list-fails
+.PHONY: signoff signoff-1.0
+signoff: signoff-1.0 signoff-eco
+
+signoff-1.0: final clock-offset scan-shift four-state pad-list pad-list-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the checks of every landing
@@ -152,9 +156,11 @@ bench-ci:
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci place equiv-placed early-placed check-floorplan
+ci: bench-ci eco-bench place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)
 
 FORCE:
+
+include eco/eco.mk

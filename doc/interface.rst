@@ -391,12 +391,14 @@ ignore writes. All registers are reset by ``rst_n``.
      - bit 0 A_IDLE, bit 1 B_IDLE, bit 2 STREAMER_IDLE, bit 3 BIST_BUSY,
        bit 4 BIST_DONE, bit 5 BIST_FAIL; sticky, cleared by writing 1: bit 8
        A_OVERFLOW, bit 9 B_OVERFLOW, bit 10 BIST_REFUSED, bit 11
-       ENABLE_REFUSED, bit 12 BIST_FINISHED
+       ENABLE_REFUSED, bit 12 BIST_FINISHED, bit 13 PILOT_FRAME, bit 14
+       PILOT_MISSED (bits 13 and 14 added in release 1.1)
    * - 0x03
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 12:8 enable the sticky bits of STATUS onto ``irq``
+     - bits 14:8 enable the sticky bits of STATUS onto ``irq`` (bits 14:13
+       added in release 1.1)
    * - 0x04
      - BIST_RESULT
      - R
@@ -460,11 +462,27 @@ reserved. A coefficient written while its channel runs takes effect within
 four core cycles, tap by tap, so the outputs around the change mix old and
 new taps.
 
-``irq`` is high while any of STATUS bits 12:8 is set together with its
-enable in IRQ_ENABLE.
+``irq`` is high while any of STATUS bits 14:8 is set together with its
+enable in IRQ_ENABLE. It follows them one core cycle later.
 
 A_DIFFERENCE to PILOT_FLAGS change together when a frame starts on the servo
-link, and hold until the next frame starts.
+link, and hold until the next frame starts. PILOT_FRAME is set on the
+``core_clk`` edge on which they change. PILOT_MISSED is set on that edge as
+well if PILOT_FRAME was already set, so the results of at least one frame
+were not cleared as read. Firmware that reads the results clears PILOT_FRAME
+first, reads A_DIFFERENCE to PILOT_FLAGS, and then reads STATUS again. If
+PILOT_FRAME is set once more, a frame started during the reads and the
+values may mix two frames.
+
+The first bit of the frame is launched by the first rising edge of
+``servo_clk`` after the edge that sets PILOT_FRAME (an edge shared by both
+clocks does not count), so ``servo_frame`` rises 1 to 4 core cycles after
+PILOT_FRAME is set.
+
+PILOT_FRAME, PILOT_MISSED and their enables were added in release 1.1. A
+release 1.0 part reads them as 0 and ignores writes to them. Like the other
+sticky bits and enables they are cleared by ``rst_n`` and not by a channel's
+soft reset.
 
 Channel control
 ---------------
@@ -592,6 +610,8 @@ Where two requests meet on one resource, the outcome is as follows.
      - refused, ENABLE_REFUSED set, the enable stays clear
    * - SPI write to STATUS in the cycle in which the chip sets a sticky bit
      - the bit is set: a new event is never lost to a clear
+   * - clear of PILOT_FRAME written in the cycle in which a frame starts
+     - PILOT_FRAME stays set and PILOT_MISSED is set
    * - SPI write to a coefficient while the channel runs
      - taken within four cycles, tap by tap
    * - ``fmt_ready`` dropped in mid-block

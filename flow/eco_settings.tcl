@@ -1,0 +1,19 @@
+# functional ECO on the routed release database
+set eco_start $::env(ECO_START)
+set eco_patch $::env(ECO_PATCH)
+set eco_prefix pilot_eco
+
+# netlists compared by the patch script
+set eco_release_netlist build/synth/weaverbird.v
+set eco_netlist $::env(ECO_NETLIST)
+
+# fillers are taken out this far around each new cell, and the gaps filled again
+set eco_filler_clearance 12.0
+set eco_filler_prefix ECO_FILLER_
+
+# clock leaves, scan enable and reset nets take at most this many sinks
+set eco_max_fanout 8
+
+# the new scan hops get hold repair with this margin
+set eco_hold_margin 0.1
+set eco_setup_margin 0.05
