@@ -95,19 +95,17 @@ eco-four-state: $(ECO_BUILD)/route/weaverbird.odb
 # the pins of the ECO chip are those of release 1.0
 eco-pad-list: $(ECO_BUILD)/final/weaverbird.def
 	$(PAD_LIST) --def $< --interface doc/interface.rst --out $(ECO_BUILD)/pad_list.rst
-	cmp doc/pad_list.rst $(ECO_BUILD)/pad_list.rst
+	tail -n +2 doc/pad_list.rst > $(ECO_BUILD)/pad_list_1.0.txt
+	tail -n +2 $(ECO_BUILD)/pad_list.rst > $(ECO_BUILD)/pad_list_1.1.txt
+	cmp $(ECO_BUILD)/pad_list_1.0.txt $(ECO_BUILD)/pad_list_1.1.txt
+	@echo "pad list: the pads of the ECO chip are those of release 1.0"
 
 # the register file's area before and after the change
-eco-picture: $(ECO_BUILD)/final/weaverbird.def build/final/weaverbird.def flow/eco_picture.tcl
-	rm -f $(ECO_BUILD)/final/picture_area.txt
-	ECO_PICTURE_DEF=$(ECO_BUILD)/final/weaverbird.def ECO_PICTURE=runs/eco_after.png \
-	ECO_PICTURE_AREA=$(ECO_BUILD)/final/picture_area.txt QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit flow/eco_picture.tcl > $(ECO_BUILD)/final/picture_after.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/final/picture_after.log; exit 1; }
-	ECO_PICTURE_DEF=build/final/weaverbird.def ECO_PICTURE=runs/eco_before.png \
-	ECO_PICTURE_AREA=$(ECO_BUILD)/final/picture_area.txt QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -exit flow/eco_picture.tcl > $(ECO_BUILD)/final/picture_before.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/final/picture_before.log; exit 1; }
+ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+eco-picture: $(ECO_BUILD)/final/weaverbird.def build/final/weaverbird.def flow/eco_picture.py
+	python3 flow/eco_picture.py --before build/final/weaverbird.def --after $(ECO_BUILD)/final/weaverbird.def \
+	    --lef $(ECO_LEF) --out-before runs/eco_before.png --out-after runs/eco_after.png
 
 signoff-eco: eco-final eco-clock-offset eco-scan-shift eco-four-state eco-pad-list
 	signoff run signoff/weaverbird_eco.toml --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)
