@@ -474,6 +474,39 @@ close $file
 lappend ends [$anchor getName]/SCD
 set ends [lsort -unique $ends]
 global_route -start_incremental
+
+# a net over the fan-out limit takes a buffer ahead of the new cells' pins
+set fanout_cells {}
+foreach net [dict values $touched_nets] {
+    if {[$net getSigType] ne "SIGNAL" || [eco_sinks $net] <= $eco_max_fanout} {
+        continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] in $new_insts} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    if {[eco_sinks $net] - [llength $pins] + 1 > $eco_max_fanout} {
+        error "eco: [$net getName] has [eco_sinks $net] sinks, of which only [llength $pins] are new"
+    }
+    set sinks [eco_sinks $net]
+    set iterm [[eco_find_inst [get_full_name [get_cells -of_objects [lindex $pins 0]]]] findITerm [get_property [lindex $pins 0] lib_pin_name]]
+    insert_buffer -buffer_cell $eco_fanout_buffer -load_pins $pins \
+        -buffer_name ${eco_prefix}_fanout -net_name ${eco_prefix}_fanout_net
+    set cell [net_driver [$iterm getNet]]
+    eco_touch [$iterm getNet]
+    lappend fanout_cells $cell
+    puts "eco: [$cell getName] ([[$cell getMaster] getName]) takes [llength $pins] of the $sinks sinks of [$net getName]"
+}
+if {[llength $fanout_cells] > 0} {
+    set new_insts [concat $new_insts $fanout_cells]
+    set locked [eco_lock $new_insts]
+    detailed_placement
+    eco_unlock $locked
+    estimate_parasitics -global_routing
+}
+
 set hold_cells {}
 for {set round 0} {$round < 4} {incr round} {
     set repaired 0
@@ -511,7 +544,7 @@ foreach end $ends {
         error "eco: $end misses after repair"
     }
 }
-puts "eco: [llength $hold_cells] delay cells on the new paths"
+puts "eco: [llength $fanout_cells] fan-out buffers and [llength $hold_cells] delay cells on the new paths"
 global_route -end_incremental
 check_placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators

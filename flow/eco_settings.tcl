@@ -11,8 +11,9 @@ set eco_netlist $::env(ECO_NETLIST)
 set eco_filler_clearance 12.0
 set eco_filler_prefix ECO_FILLER_
 
-# clock leaves, scan enable and reset nets take at most this many sinks
+# every net takes at most this many sinks, Liberty's fan-out limit
 set eco_max_fanout 8
+set eco_fanout_buffer sg13g2_buf_2
 
 # the new scan hops get hold repair with this margin
 set eco_hold_margin 0.1
