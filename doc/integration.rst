@@ -231,8 +231,10 @@ In normal operation a board must not:
 Hand-off views
 --------------
 
-``make handoff`` runs after the final stage and writes its views into
-``build/handoff``. The router reads the final database once for each corner,
+``make handoff`` writes the views of release 1.1, the ECO chip, into
+``build/handoff`` from the final database of the ECO (``build/eco/final``).
+``make handoff-1.0`` writes those of release 1.0 into ``build/handoff-1.0``
+from ``build/final``. The router reads the final database once for each corner,
 with the Liberty views of that corner and the constraints of the functional
 mode, so the timing views hold the functional mode alone. The slow run
 also writes the views that do not depend on the corner.
@@ -300,6 +302,23 @@ The views leave out the following:
   pads' own limits.
 - The LEF gives each supply net one pin, on its west bond pad. The
   other three bond pads of each supply are in the pad list.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the pilot frame interrupt (STATUS bits 13 and 14 and their
+enables in IRQ_ENABLE) by an ECO on the routed database of release 1.0.
+Nothing changes at the pins. The pad list of the ECO layout is compared with
+that of release 1.0 (``make eco-pad-list``) and is the same, as are the die,
+the outline, the bond pads and the pin order, which sign-off's frozen check
+holds as well. The board timing, supplies, power-up, reset and clock rules
+above hold for both releases. The hand-off views of release 1.1 replace those
+of release 1.0, and a board that was designed for release 1.0 takes a release
+1.1 part unchanged.
+
+The layout holds no spare cells. The ECO placed its new cells in sites that
+fillers held, so a fix after the masks are made needs new base layers and
+not only new metal masks.
 
 Open items
 ----------

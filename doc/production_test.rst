@@ -29,8 +29,8 @@ the macros are disabled. ``scan_en`` high shifts the chains and low captures.
    * - 1
      - ``afe_a_sample[0]``
      - ``fmt_data[2]``
-     - 1,170
-     - 1,169
+     - 1,174
+     - 1,173
    * - 2
      - ``afe_b_sample[1]``
      - ``fmt_data[1]``
@@ -46,17 +46,23 @@ Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
 scan input at the falling edge of the cycle in which it is driven, so that
 chain needs one shift cycle fewer than its number of flops. The last flop of
 each chain is the ``fmt_data`` output register itself, so the scan output
-needs no multiplexer. The counts are those of the current layout and are
-read from its stitching log.
+needs no multiplexer. The counts are those of release 1.1 and are read from
+the ECO's log, which traces every chain from its scan input to its scan
+output. Release 1.1 adds four registers to chain 1, between
+``u_core.u_registers.read_data[12]`` and ``read_data[10]``. In release 1.0
+chain 1 holds 1,170 flops and shifts in 1,169 cycles, and the other chains
+are as above.
 
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
 Capture runs at 137.5 MHz with every input held and every output masked.
-A pattern takes 1,171 tester cycles: 1,170 shift cycles for the longest
+A pattern takes 1,174 tester cycles: 1,173 shift cycles for the longest
 chain, during which the previous pattern's response is unloaded, and one
-capture cycle. At 25 MHz that is 46.8 us a pattern, and a test set of N
-patterns takes (N + 1) x 1,170 shift cycles plus N capture cycles.
+capture cycle. At 25 MHz that is 46.96 us a pattern, and a test set of N
+patterns takes (N + 1) x 1,173 shift cycles plus N capture cycles. For a
+release 1.0 part the longest chain shifts in 1,170 cycles and a pattern takes
+1,171.
 Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
 inputs that carry no scan data may be held at any level.
 
@@ -114,6 +120,7 @@ Patterns
 --------
 
 No ATPG patterns and no fault-coverage figure are produced by this project.
-The chains are shifted through in simulation (``make scan-shift``) and every
+The chains are shifted through in simulation (``make eco-scan-shift`` for
+release 1.1, ``make scan-shift`` for release 1.0) and every
 mode is timed at sign-off, but the stuck-at and transition coverage of the
 chains is known only once patterns are generated from the hand-off netlist.
