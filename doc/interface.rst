@@ -536,8 +536,11 @@ fault by plusarg. The head A track 2 macro has bits 17 and 18 of word 0x5A
 bridged, which only the checkerboard background finds. Bit 6 of word 0xC3 of
 the head B table macro is stuck at 1, which the solid background's first read
 of that word finds only if the even bits of the macro's pattern are written
-and compared as 0. Both self-tests of the run must end with ``bist_done``,
-``bist_fail`` and ``irq`` high and BIST_RESULT 0x0204 (bits 2 and 9). The
+and compared as 0. Since release 1.1 the run also has bit 30 of word 0x91 of
+the head A track 3 macro stuck at 0, which is found only if that macro's
+self-test enable rises with the others. Both self-tests of the run must end
+with ``bist_done``, ``bist_fail`` and ``irq`` high and BIST_RESULT 0x020C
+(bits 2, 3 and 9), or 0x0204 in the testbench of release 1.0. The
 second start must clear ``bist_done``, ``bist_fail``, BIST_DONE, BIST_FAIL
 and BIST_RESULT once it is accepted, as read at the pins and over SPI right
 after the write.
@@ -610,7 +613,7 @@ Where two requests meet on one resource, the outcome is as follows.
      - refused, ENABLE_REFUSED set, the enable stays clear
    * - SPI write to STATUS in the cycle in which the chip sets a sticky bit
      - the bit is set: a new event is never lost to a clear
-   * - clear of PILOT_FRAME written in the cycle in which a frame starts
+   * - clear of a set PILOT_FRAME written in the cycle in which a frame starts
      - PILOT_FRAME stays set and PILOT_MISSED is set
    * - SPI write to a coefficient while the channel runs
      - taken within four cycles, tap by tap

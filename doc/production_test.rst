@@ -109,8 +109,9 @@ A part with two faulty macros therefore reads those two bits
 set and the other eight clear, and reads the same again after a second
 start, whose acceptance clears BIST_RESULT, ``bist_done`` and
 ``bist_fail``. The testbench's ``bist_fault`` run checks this at the pins
-and over SPI with a faulty head A track macro and a faulty head B table
-macro (BIST_RESULT 0x0204).
+and over SPI with faulty head A track 2 and track 3 macros and a faulty
+head B table macro (BIST_RESULT 0x020C; 0x0204 in the release 1.0
+testbench, which leaves track 3 good).
 
 ``bist_done`` and ``bist_fail`` hold until the next start or ``rst_n``. A
 start that is refused sets BIST_REFUSED (STATUS bit 10) and leaves
