@@ -1,0 +1,52 @@
+"""Setup and hold slack of two sign-off reports, by mode and corner, as a table.
+
+Prints a reStructuredText list table with the worst setup and hold slack of
+each mode at each corner in the first report (before) and the second (after),
+read from the items of the slack check.
+"""
+import argparse
+import json
+import re
+import sys
+
+parser = argparse.ArgumentParser(description=__doc__)
+parser.add_argument("before")
+parser.add_argument("after")
+args = parser.parse_args()
+
+
+def slack(path):
+    report = json.load(open(path))
+    items = report["checks"]["slack"]["items"]
+    values = {}
+    for item in items:
+        kind, mode, corner = item["name"].split("/")
+        if kind not in ("setup", "hold"):
+            continue
+        match = re.match(r"(-?[\d.]+) ns", item["text"])
+        if not match:
+            sys.exit(f"slack table: cannot read '{item['text']}' in {path}")
+        values[(mode, corner, kind)] = float(match.group(1))
+    return values
+
+
+before = slack(args.before)
+after = slack(args.after)
+if set(before) != set(after):
+    sys.exit("slack table: the two reports time different modes or corners")
+
+print(".. list-table:: Worst slack in ns, release 1.0 and the ECO chip")
+print("   :header-rows: 1")
+print()
+for heading in ("Mode", "Corner", "Setup 1.0", "Setup 1.1", "Hold 1.0", "Hold 1.1"):
+    print(f"   {'*' if heading == 'Mode' else ' '} - {heading}")
+modes = sorted({key[0] for key in before}, key=["func", "bist", "capture", "shift"].index)
+corners = sorted({key[1] for key in before}, key=lambda name: ("slow", "typ", "fast").index(name.split("_")[0]))
+for mode in modes:
+    for corner in corners:
+        row = [mode, corner.split("_")[0]]
+        for kind in ("setup", "hold"):
+            row += [f"{before[(mode, corner, kind)]:+.3f}", f"{after[(mode, corner, kind)]:+.3f}"]
+        print(f"   * - {row[0]}")
+        for value in row[1:]:
+            print(f"     - {value}")
