@@ -107,7 +107,7 @@ eco-picture: $(ECO_BUILD)/final/weaverbird.def build/final/weaverbird.def flow/e
 	python3 flow/eco_picture.py --before build/final/weaverbird.def --after $(ECO_BUILD)/final/weaverbird.def \
 	    --lef $(ECO_LEF) --out-before runs/eco_before.png --out-after runs/eco_after.png
 
-signoff-eco: eco-final eco-clock-offset eco-scan-shift eco-four-state eco-pad-list
+signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list
 	signoff run signoff/weaverbird_eco.toml --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)
 
 # views of release 1.0, kept buildable beside those of the ECO chip
