@@ -81,7 +81,48 @@ the chains exist only in the stitched netlist. There a scan reset test would
 expose 21 and 24 and a capture into head A's wrappers would expose 0, but no
 ATPG patterns are produced by this project (see the production test note).
 
-In the control-logic draw two mutants survive: ``start_count[0]`` of head B's
-detector stuck at 1 (``rtl/viterbi.sv`` line 113), and head A track 3's early
-self-test enable stuck at 0 (``rtl/sram_256x32.sv`` line 30). That draw
-passes its bar, and neither has a test of its own.
+In the control-logic draw of release 1.0 two mutants survive:
+``start_count[0]`` of head B's detector stuck at 1 (``rtl/viterbi.sv`` line
+113), and head A track 3's early self-test enable stuck at 0
+(``rtl/sram_256x32.sv`` line 30). That draw passes its bar, and the
+testbench of release 1.0 has no test for either.
+
+Release 1.1
+-----------
+
+The draw of the ECO configuration, on the patched RTL, holds the same
+mutants as that of release 1.0. Its testbench, in the ECO patch, catches
+both control-draw survivors:
+
+- Mutant 97 (``start_count[0]`` stuck at 1) lets head B's detector store
+  decisions one sample early, so after a soft reset the two bits before the
+  first sample can come out as 1 where the specification gives zeros. The
+  ``resets`` run now ends with two cases that program three taps (372, -76
+  and 15) and release both heads with one CONTROL write just before a comma,
+  and then as the comma starts. In the second case a lost first bit must
+  leave no comma and no bad block (B_BLOCKS_BAD stays 0), with head A as the
+  witness. With the mutant the run reports B_BLOCKS_BAD 0001.
+- Mutant 104 (track 3's early self-test enable stuck at 0) keeps that macro
+  out of the self-test, so its faults are never reported. The ``bist_fault``
+  run now also has bit 30 of word 0x91 of head A track 3 stuck at 0, and
+  expects BIST_RESULT 0x020C. With the mutant it reads 0x0204.
+
+.. list-table:: Mutants check of the ECO configuration
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Release 1.0
+     - Release 1.1
+   * - all modules
+     - 26 of 30
+     - 26
+     - 26
+   * - control logic
+     - 14 of 20
+     - 18
+     - 20
+
+The four survivors over all modules are mutants 0, 20, 21 and 24 as above.
+The mutants drawn in the register file and the servo link, where the ECO
+changed the RTL, are caught.
