@@ -93,7 +93,7 @@ eco-four-state: $(ECO_BUILD)/route/weaverbird.odb
 	tools/four_state.sh $(ECO_SCAN)/four-state-netlist netlist $(ECO_BUILD)/route/weaverbird.v
 
 # the pins of the ECO chip are those of release 1.0
-eco-pad-list: $(ECO_BUILD)/final/weaverbird.def
+eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	$(PAD_LIST) --def $< --interface doc/interface.rst --out $(ECO_BUILD)/pad_list.rst
 	tail -n +2 doc/pad_list.rst > $(ECO_BUILD)/pad_list_1.0.txt
 	tail -n +2 $(ECO_BUILD)/pad_list.rst > $(ECO_BUILD)/pad_list_1.1.txt
