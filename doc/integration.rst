@@ -263,7 +263,7 @@ also writes the views that do not depend on the corner.
      - the router's netlist writer, in the slow run
    * - ``weaverbird.sdc``
      - the functional constraints as the timer read them, board loads of
-       10 pF and input driving cells included
+       10 pF included, the board's input driver left out (see below)
      - none
      - the timer, in the slow run
    * - ``weaverbird_slow.lib``, ``weaverbird_fast.lib``
@@ -300,6 +300,11 @@ The views leave out the following:
   (2.1 pF for the 16 mA and 2.6 pF for the 30 mA pads at the slow corner) but
   inside the pads' delay tables (15 and 30 pF). The Liberty models keep the
   pads' own limits.
+- The constraints drive every input from an sg13g2_buf_4 as a stand-in for
+  the board. The views leave that driver out, in the Liberty models and in
+  the SDC, because its delay would otherwise sit in every arc from an input
+  and in the clock's, and make hold at the board look better than it is.
+  The board gives its own drivers.
 - The LEF gives each supply net one pin, on its west bond pad. The
   other three bond pads of each supply are in the pad list.
 

@@ -11,7 +11,15 @@ file mkdir $out
 read_libraries
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
+# The constraints give every input a board driver. In a timing view that
+# driver's delay would sit in every arc from an input, the clock's among
+# them, and make hold at the board look better than it is, so the views are
+# made without it and the board puts its own driver on the pins.
+rename set_driving_cell board_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(FLOW_SDC)
+rename set_driving_cell {}
+rename board_driving_cell set_driving_cell
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
