@@ -2,7 +2,9 @@
 
 Prints a reStructuredText list table with the worst setup and hold slack of
 each mode at each corner in the first report (before) and the second (after),
-read from the items of the slack check.
+read from the items of the slack check. Setup is the least of the register
+setup, output setup and recovery items; hold the least of the register hold,
+output hold and removal items.
 """
 import argparse
 import json
@@ -21,12 +23,17 @@ def slack(path):
     values = {}
     for item in items:
         kind, mode, corner = item["name"].split("/")
-        if kind not in ("setup", "hold"):
+        if kind in ("setup", "output_setup", "recovery"):
+            side = "setup"
+        elif kind in ("hold", "output_hold", "removal"):
+            side = "hold"
+        else:
             continue
         match = re.match(r"(-?[\d.]+) ns", item["text"])
         if not match:
             sys.exit(f"slack table: cannot read '{item['text']}' in {path}")
-        values[(mode, corner, kind)] = float(match.group(1))
+        key = (mode, corner, side)
+        values[key] = min(values.get(key, float("inf")), float(match.group(1)))
     return values
 
 

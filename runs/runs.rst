@@ -127,3 +127,12 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.7%
      - release
+   * - release 1.1 ECO, whole run
+     - sign-off
+     - +0.211
+     - 0.00
+     - +0.002 (fast, capture and shift)
+     -
+     - 0
+     - 52.7%
+     - eco
