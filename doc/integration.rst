@@ -301,10 +301,13 @@ The views leave out the following:
   inside the pads' delay tables (15 and 30 pF). The Liberty models keep the
   pads' own limits.
 - The constraints drive every input from an sg13g2_buf_4 as a stand-in for
-  the board. The views leave that driver out, in the Liberty models and in
-  the SDC, because its delay would otherwise sit in every arc from an input
-  and in the clock's, and make hold at the board look better than it is.
-  The board gives its own drivers.
+  the board. The hand-off runs read them without that driver, so the SDC
+  view has no driving cell and the board gives its own. The Liberty models
+  came out byte for byte the same with and without it (release 1.1 build of
+  commit ``7a749a1``, slow corner), so the timer's model writer does not put
+  the input driver into the arcs; only the path report in ``slow.log``
+  changes (``fmt_valid`` arrives at 9.895 ns without the driver, 12.075 ns
+  with it on ``core_clk``).
 - The LEF gives each supply net one pin, on its west bond pad. The
   other three bond pads of each supply are in the pad list.
 
