@@ -63,12 +63,12 @@
       "+test=head_switch +seed=4",
       "+test=disable +seed=5",
       "+test=spi +seed=6",
-      "+test=parity +seed=7",
-      "+test=ready +seed=8",
+      "+test=parity +seed=7 +then=ready +then_seed=8",
       "+test=scramble +seed=9 +afe_duty=0.35",
       "+test=equalizer +seed=10",
       "+test=test_mode +seed=11",
-      "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6"
+      "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6 +macro_fault2=u_core.u_buffer_a.u_track_3.u_macro:stuck0:91:30",
+      "+test=pilot_frame +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

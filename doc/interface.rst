@@ -392,13 +392,12 @@ ignore writes. All registers are reset by ``rst_n``.
        bit 4 BIST_DONE, bit 5 BIST_FAIL; sticky, cleared by writing 1: bit 8
        A_OVERFLOW, bit 9 B_OVERFLOW, bit 10 BIST_REFUSED, bit 11
        ENABLE_REFUSED, bit 12 BIST_FINISHED, bit 13 PILOT_FRAME, bit 14
-       PILOT_MISSED (bits 13 and 14 added in release 1.1)
+       PILOT_MISSED
    * - 0x03
      - IRQ_ENABLE
      - RW
      - 0
-     - bits 14:8 enable the sticky bits of STATUS onto ``irq`` (bits 14:13
-       added in release 1.1)
+     - bits 14:8 enable the sticky bits of STATUS onto ``irq``
    * - 0x04
      - BIST_RESULT
      - R
@@ -479,10 +478,9 @@ The first bit of the frame is launched by the first rising edge of
 clocks does not count), so ``servo_frame`` rises 1 to 4 core cycles after
 PILOT_FRAME is set.
 
-PILOT_FRAME, PILOT_MISSED and their enables were added in release 1.1. A
-release 1.0 part reads them as 0 and ignores writes to them. Like the other
-sticky bits and enables they are cleared by ``rst_n`` and not by a channel's
-soft reset.
+Like the other sticky bits, PILOT_FRAME and PILOT_MISSED and their enables
+are cleared by ``rst_n`` and not by a channel's soft reset. A release 1.0 part
+reads them as 0 and ignores writes to them.
 
 Channel control
 ---------------
@@ -536,7 +534,7 @@ fault by plusarg. The head A track 2 macro has bits 17 and 18 of word 0x5A
 bridged, which only the checkerboard background finds. Bit 6 of word 0xC3 of
 the head B table macro is stuck at 1, which the solid background's first read
 of that word finds only if the even bits of the macro's pattern are written
-and compared as 0. Since release 1.1 the run also has bit 30 of word 0x91 of
+and compared as 0. The run also has bit 30 of word 0x91 of
 the head A track 3 macro stuck at 0, which is found only if that macro's
 self-test enable rises with the others. Both self-tests of the run must end
 with ``bist_done``, ``bist_fail`` and ``irq`` high and BIST_RESULT 0x020C

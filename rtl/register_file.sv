@@ -147,29 +147,34 @@ module register_file #(
     end
 
     // sticky status, a new event wins over a clear in the same cycle
-    logic [4:0] sticky;
-    logic [4:0] sticky_events;
-    logic [4:0] sticky_clear;
+    // Bits 13 and 14 (sticky[5] and sticky[6]) mark a frame start on the servo
+    // link, and a frame start while the first is still set.
+    logic [6:0] sticky;
+    logic [6:0] sticky_events;
+    logic [6:0] sticky_clear;
+    logic       frame_missed;
 
-    assign sticky_events = {bist_finished, enable_refused, start_refused, b_overflow, a_overflow};
-    assign sticky_clear = write_status ? request_data[12:8] : 5'd0;
+    assign frame_missed = frame_start & sticky[5];
+    assign sticky_events = {frame_missed, frame_start, bist_finished, enable_refused, start_refused,
+                            b_overflow, a_overflow};
+    assign sticky_clear = write_status ? request_data[14:8] : 7'd0;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            sticky <= 5'd0;
+            sticky <= 7'd0;
         end else begin
             sticky <= (sticky & ~sticky_clear) | sticky_events;
         end
     end
 
     // interrupt
-    logic [4:0] irq_enable;
+    logic [6:0] irq_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            irq_enable <= 5'd0;
+            irq_enable <= 7'd0;
         end else if (write_irq_enable) begin
-            irq_enable <= request_data[12:8];
+            irq_enable <= request_data[14:8];
         end
     end
 
@@ -299,9 +304,9 @@ module register_file #(
             case (request_address)
                 ID:            read_value = 16'h5752;
                 CONTROL:       read_value = {12'd0, b_soft_reset, a_soft_reset, b_enable, a_enable};
-                STATUS:        read_value = {3'd0, sticky, 2'd0, bist_fail, bist_done, bist_busy,
+                STATUS:        read_value = {1'b0, sticky, 2'd0, bist_fail, bist_done, bist_busy,
                                              streamer_idle, b_idle, a_idle};
-                IRQ_ENABLE:    read_value = {3'd0, irq_enable, 8'd0};
+                IRQ_ENABLE:    read_value = {1'b0, irq_enable, 8'd0};
                 BIST_RESULT:   read_value = {6'd0, bist_result};
                 A_BLOCKS_GOOD: read_value = a_blocks_good;
                 A_BLOCKS_BAD:  read_value = a_blocks_bad;

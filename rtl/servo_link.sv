@@ -37,17 +37,19 @@ module servo_link (
         end
     end
 
-    // frame fields, also read by the registers
+    // frame fields, also read by the registers; frame_start is high in the
+    // cycle whose closing edge loads them, so that the registers' frame flag
+    // is set on the same edge
+    assign frame_start = frame_load;
+
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            frame_start <= 1'b0;
             frame_flags <= 2'd0;
             frame_a_difference <= 16'd0;
             frame_a_sum <= 16'd0;
             frame_b_difference <= 16'd0;
             frame_b_sum <= 16'd0;
         end else begin
-            frame_start <= frame_load;
             if (frame_load) begin
                 frame_flags <= {b_valid, a_valid};
                 frame_a_difference <= a_difference;

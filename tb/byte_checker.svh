@@ -18,6 +18,24 @@ int   ready_phase = 0;
 int   ready_drops = 0;
 logic ready_next = 1'b1;
 
+function automatic void restart_byte_checker();
+    block_missing = 1'b0;
+    bytes_received = 0;
+    halves_received = 0;
+    halves_timed = 0;
+    worst_drain = 0.0;
+    half_first_cycle = 0;
+    half_ready_dropped = 1'b0;
+    ready_low_run = 0;
+    ready_high_run = 0;
+    ready_mode = READY_HIGH;
+    ready_hold = 0;
+    ready_phase = 0;
+    ready_drops = 0;
+    ready_next = 1'b1;
+    fmt_ready = 1'b1;
+endfunction
+
 function automatic void bytes_reset_monitor();
     owed_track.delete();
     owed_head.delete();

@@ -95,6 +95,26 @@ function automatic void clear_chip_taps();
     end
 endfunction
 
+function automatic void restart_channel();
+    for (int head = 0; head < 2; head++) begin
+        tone_clock[head] = 0;
+        for (int k = 0; k < RESPONSE_LENGTH; k++) begin
+            symbol_history[head][k] = -1.0;
+        end
+        for (int k = 0; k < HISTORY; k++) begin
+            driven[head][k] = 0;
+        end
+        for (int k = 0; k < TARGET_LAG + 4; k++) begin
+            code_history[head][k] = 0;
+        end
+        planned[head].delete();
+        since_tie[head] = 0;
+        ties_made[head] = 0;
+    end
+    inverse_channel = 1'b0;
+    clear_chip_taps();
+endfunction
+
 // 16 m of the code bits ending back samples ago
 function automatic int epr4_level(input int head, input int back);
     return 16 * (code_history[head][back] + code_history[head][back + 1] - code_history[head][back + 2] - code_history[head][back + 3]);

@@ -28,6 +28,8 @@ localparam int STATUS_B_OVERFLOW = 9;
 localparam int STATUS_BIST_REFUSED = 10;
 localparam int STATUS_ENABLE_REFUSED = 11;
 localparam int STATUS_BIST_FINISHED = 12;
+localparam int STATUS_PILOT_FRAME = 13;
+localparam int STATUS_PILOT_MISSED = 14;
 
 realtime run_change_time [2][$];
 logic    run_change_value [2][$];
@@ -52,9 +54,10 @@ logic        bist_running = 1'b0;
 logic        bist_refused = 1'b0;
 realtime     bist_start_time = 0.0;
 
-// sticky STATUS bits 12:8 that the chip must have set, and their interrupt enables
-logic [4:0] sticky_model = 5'b00000;
-logic [4:0] irq_enable_model = 5'b00000;
+// sticky STATUS bits 14:8 that the chip must have set, and their interrupt enables
+logic [6:0] sticky_model = 7'd0;
+logic [6:0] irq_enable_model = 7'd0;
+realtime    frame_clear_time = -1.0e12;
 
 // channel counters since the last reset of each head, and whether they are known exactly
 int   count_good [2] = '{0, 0};
@@ -62,6 +65,36 @@ int   count_bad [2] = '{0, 0};
 int   count_violations [2] = '{0, 0};
 logic counts_exact [2] = '{1'b1, 1'b1};
 int   current_track = -1;
+
+function automatic void restart_chip_model();
+    for (int head = 0; head < 2; head++) begin
+        run_change_time[head].delete();
+        run_change_value[head].delete();
+        writer_track[head] = -1;
+        streamer_held[head] = 0;
+        overflow_seen[head] = 1'b0;
+        running_now[head] = 1'b0;
+        count_good[head] = 0;
+        count_bad[head] = 0;
+        count_violations[head] = 0;
+        counts_exact[head] = 1'b1;
+    end
+    owed_track.delete();
+    owed_head.delete();
+    byte_position = 0;
+    last_switch_time = -1.0e12;
+    last_control_time = -1.0e12;
+    last_stop_time = -1.0e12;
+    allow_close_control = 1'b0;
+    control_model = 4'h0;
+    bist_running = 1'b0;
+    bist_refused = 1'b0;
+    bist_start_time = 0.0;
+    sticky_model = 7'd0;
+    irq_enable_model = 7'd0;
+    frame_clear_time = -1.0e12;
+    current_track = -1;
+endfunction
 
 function automatic void set_running(input int head, input logic value, input realtime moment);
     if (running_now[head] != value) begin
@@ -126,8 +159,13 @@ function automatic void register_written(input logic [6:0] address, input logic 
             pilot_increment_model[1] = data;
             increment_change_time = moment;
         end
-        ADDRESS_STATUS: sticky_model = sticky_model & ~data[12:8];
-        ADDRESS_IRQ_ENABLE: irq_enable_model = data[12:8];
+        ADDRESS_STATUS: begin
+            sticky_model = sticky_model & ~data[14:8];
+            if (data[STATUS_PILOT_FRAME]) begin
+                frame_clear_time = moment;
+            end
+        end
+        ADDRESS_IRQ_ENABLE: irq_enable_model = data[14:8];
         default: begin
             if (address >= ADDRESS_A_COEFFICIENT && address < ADDRESS_A_COEFFICIENT + 7'(EQUALIZER_TAPS)) begin
                 chip_taps[0][address - ADDRESS_A_COEFFICIENT] = int'($signed(data[9:0]));
@@ -137,6 +175,11 @@ function automatic void register_written(input logic [6:0] address, input logic 
             end
         end
     endcase
+endfunction
+
+// a clear of PILOT_FRAME acts some cycles after its 24th bit, so a frame start close behind it may still set PILOT_MISSED
+function automatic logic frame_flag_held();
+    return sticky_model[5] || $realtime - frame_clear_time < RUN_MARGIN_CYCLES * core_period;
 endfunction
 
 // halves handed over and taken at a head switch

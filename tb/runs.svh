@@ -224,6 +224,8 @@ task automatic run_bist();
     check_counters();
 endtask
 
+`include "detector_start.svh"
+
 task automatic run_resets();
     int          track;
     int          switch_track;
@@ -309,6 +311,7 @@ task automatic run_resets();
     close_tracks();
     wait_bus_idle(100000.0);
     check_counters();
+    detector_start_cases();
 endtask
 
 // a gap of -1 puts the head switch in the middle of block 63
@@ -442,7 +445,7 @@ task automatic run_spi();
     spi_write(ADDRESS_CONTROL, 16'h00f0);
     expect_register(ADDRESS_CONTROL, 16'h0000);
     spi_write(ADDRESS_IRQ_ENABLE, 16'hffff);
-    expect_register(ADDRESS_IRQ_ENABLE, 16'h1f00);
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h7f00);
     spi_write(ADDRESS_IRQ_ENABLE, 16'h0000);
     spi_write(ADDRESS_ID, 16'hffff);
     expect_register(ADDRESS_ID, 16'h5752);
@@ -746,4 +749,162 @@ task automatic run_bist_fault();
     check_bist_length();
     wait_time(100.0);
     check_bist_failure(faulty, "after the second self-test");
+endtask
+
+task automatic expect_frame_bits(input logic [1:0] expected, input string what);
+    logic [15:0] data;
+
+    spi_read(ADDRESS_STATUS, data);
+    if (data[STATUS_PILOT_MISSED:STATUS_PILOT_FRAME] !== expected) begin
+        bench_error($sformatf("%s: STATUS %h, PILOT_MISSED and PILOT_FRAME %b, expected %b", what, data,
+                              data[STATUS_PILOT_MISSED:STATUS_PILOT_FRAME], expected));
+    end
+endtask
+
+task automatic run_pilot_frame();
+    int      starts;
+    realtime setting_edge;
+    realtime predicted;
+    realtime clock_edge;
+    real     phase;
+    int      shift;
+    int      target;
+
+    case_name("PILOT_FRAME and irq from rst_n to the first frame");
+    apply_reset(100.0);
+    push_idle(6 * WINDOW, 1'b1);
+    irq_logging = 1'b1;
+    irq_log_skip();
+    starts = frame_starts;
+    spi_write(ADDRESS_IRQ_ENABLE, 16'h2000);
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h2000);
+    expect_frame_bits(2'b00, "before the first frame");
+    check_irq_step(1'b0, 0.0, "PILOT_FRAME enabled before the first frame");
+    program_channels();
+    set_control(16'h0003);
+    watch_frame(starts, "first frame", setting_edge);
+    expect_frame_bits(2'b01, "after the first frame");
+
+    case_name("clear of PILOT_FRAME, then the results and STATUS as firmware reads them");
+    measure_spi_delay();
+    expect_register(ADDRESS_PILOT_FLAGS, {14'h0000, last_frame_flags});
+    expect_register(ADDRESS_A_DIFFERENCE, last_frame_fields[63:48]);
+    expect_register(ADDRESS_A_DIFFERENCE + 7'd1, last_frame_fields[47:32]);
+    expect_register(ADDRESS_A_DIFFERENCE + 7'd2, last_frame_fields[31:16]);
+    expect_register(ADDRESS_A_DIFFERENCE + 7'd3, last_frame_fields[15:0]);
+    expect_frame_bits(2'b00, "after the results were read");
+    starts = frame_starts;
+    check_irq_step(1'b0, 0.0, "reads after the clear");
+
+    case_name("second frame sets PILOT_FRAME again, then each enable with PILOT_FRAME alone set");
+    watch_frame(starts, "second frame", setting_edge);
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h4000, 1'b0, "PILOT_FRAME set, PILOT_MISSED enabled alone");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h6000, 1'b1, "PILOT_FRAME set, both enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h0000, 1'b0, "PILOT_FRAME set, neither enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h4000, 1'b0, "PILOT_FRAME set, PILOT_MISSED enabled alone again");
+    expect_frame_bits(2'b01, "after the second frame");
+
+    // From here afe_clk runs at two core cycles, in a phase away from core_clk edges, so that each
+    // window spans 8,192 core cycles and the next frame start can be predicted to the cycle.
+    case_name("afe_clk locked to core_clk");
+    do begin
+        @(posedge afe_clk);
+        clock_edge = $realtime + afe_duty * afe_period + (1.0 - afe_duty) * 2.0 * core_period;
+        phase = (clock_edge - core_edge_from(clock_edge) + core_period) / core_period;
+    end while (phase < 0.2 || phase > 0.4);
+    #(1.0);
+    afe_period = 2.0 * core_period;
+    starts = frame_starts;
+
+    case_name("third frame before the clear sets PILOT_MISSED, then each enable with both bits set");
+    watch_frame(starts, "third frame", setting_edge);
+    expect_frame_bits(2'b11, "after a frame with PILOT_FRAME still set");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h0000, 1'b0, "both set, neither enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h2000, 1'b1, "both set, PILOT_FRAME enabled alone");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h6000, 1'b1, "both set, both enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h4000, 1'b1, "both set, PILOT_MISSED enabled alone");
+    irq_write(ADDRESS_STATUS, 16'h4000, 1'b0, "PILOT_MISSED cleared, enabled alone");
+    expect_frame_bits(2'b01, "after PILOT_MISSED was cleared");
+
+    // afe_clk stays low for whole core cycles once, which moves the next frame start onto a servo_clk edge
+    case_name("clear of PILOT_FRAME written in the cycle in which a frame starts, on a servo_clk edge");
+    shift = last_frame_delay % 4;
+    @(posedge afe_clk);
+    #(1.0);
+    afe_low_extra = real'(shift) * core_period;
+    predicted = setting_edge + real'(WINDOW) * afe_period + real'(shift) * core_period;
+    starts = frame_starts;
+    spi_write_timed(ADDRESS_STATUS, 16'h2000, predicted - real'(spi_delay_cycles - 0.5) * core_period, clock_edge);
+    if (setting_edge >= 0.0 && (clock_edge + real'(spi_delay_cycles) * core_period > predicted + 0.01 ||
+                                clock_edge + real'(spi_delay_cycles) * core_period < predicted - 0.01)) begin
+        bench_error("bench: the clear was not placed on the predicted frame start");
+    end
+    watch_frame(starts, "frame that meets the clear", setting_edge);
+    if (setting_edge >= 0.0 && (setting_edge > predicted + 0.01 || setting_edge < predicted - 0.01)) begin
+        bench_error($sformatf("frame set its bits at %t, not at %t, a whole number of windows after the frame before", setting_edge, predicted));
+    end
+    expect_frame_bits(2'b11, "after a clear in the frame start's cycle");
+
+    case_name("soft reset of each channel keeps both bits and their enables");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h6000, 1'b1, "both set, both enabled");
+    set_control(16'h0007);
+    expect_frame_bits(2'b11, "in head A soft reset");
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h6000);
+    set_control(16'h000b);
+    expect_frame_bits(2'b11, "in head B soft reset");
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h6000);
+    set_control(16'h0003);
+    check_irq_step(1'b1, 0.0, "soft resets");
+
+    case_name("each enable with PILOT_MISSED alone set");
+    irq_write(ADDRESS_STATUS, 16'h2000, 1'b1, "PILOT_FRAME cleared, both enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h2000, 1'b0, "PILOT_MISSED set, PILOT_FRAME enabled alone");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h4000, 1'b1, "PILOT_MISSED set, PILOT_MISSED enabled alone");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h0000, 1'b0, "PILOT_MISSED set, neither enabled");
+    irq_write(ADDRESS_IRQ_ENABLE, 16'h2000, 1'b0, "PILOT_MISSED set, PILOT_FRAME enabled alone again");
+    expect_frame_bits(2'b10, "after PILOT_FRAME was cleared");
+
+    // the next frame takes a servo_clk phase not met so far, where one is left
+    case_name("rst_n in mid-frame with both bits and both enables set");
+    target = 4;
+    for (int delay = 3; delay >= 1; delay--) begin
+        if (frame_delay_seen[delay] == 0) begin
+            target = delay;
+        end
+    end
+    shift = (last_frame_delay + 4 - target) % 4;
+    @(posedge afe_clk);
+    #(1.0);
+    afe_low_extra = real'(shift) * core_period;
+    predicted = setting_edge + real'(WINDOW) * afe_period + real'(shift) * core_period;
+    starts = frame_starts;
+    spi_write_timed(ADDRESS_IRQ_ENABLE, 16'h6000, predicted + real'(2.5 - spi_delay_cycles) * core_period, clock_edge);
+    watch_frame(starts, "fifth frame", setting_edge);
+    wait_until(frame_start_time + 30.0 * 4.0 * core_period);
+    if (servo_frame !== 1'b1 || irq !== 1'b1) begin
+        bench_error($sformatf("bench: rst_n was to fall in a frame with irq high: servo_frame %b irq %b", servo_frame, irq));
+    end
+    afe_period = 12.5;
+    apply_reset(200.0);
+    irq_log_skip();
+    expect_register(ADDRESS_STATUS, 16'h0007);
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h0000);
+    check_irq_step(1'b0, 0.0, "after rst_n");
+
+    case_name("IRQ_ENABLE written in the first SPI frame after rst_n");
+    apply_reset(100.0);
+    push_idle(WINDOW + 100, 1'b1);
+    irq_log_skip();
+    starts = frame_starts;
+    spi_write(ADDRESS_IRQ_ENABLE, 16'h2000);
+    expect_register(ADDRESS_IRQ_ENABLE, 16'h2000);
+    expect_register(ADDRESS_STATUS, 16'h0007);
+    watch_frame(starts, "first frame after rst_n", setting_edge);
+    irq_write(ADDRESS_STATUS, 16'h2000, 1'b0, "PILOT_FRAME cleared");
+    expect_register(ADDRESS_STATUS, 16'h0007);
+    $display("NOTE frames with servo_frame delays of 1, 2, 3 and 4 core cycles: %0d %0d %0d %0d",
+             frame_delay_seen[1], frame_delay_seen[2], frame_delay_seen[3], frame_delay_seen[4]);
+    if (frame_delay_seen[1] == 0 || frame_delay_seen[2] == 0 || frame_delay_seen[3] == 0 || frame_delay_seen[4] == 0) begin
+        bench_error("bench: not every servo_clk phase was met by a frame start");
+    end
 endtask

@@ -23,6 +23,20 @@ int          pattern_origin [2];
 int          track_planned_first = -1;
 event        sample_captured;
 
+function automatic void restart_sample_driver();
+    tape.delete();
+    sample_index = -1;
+    counting = 1'b0;
+    next_pop_index = 0;
+    for (int i = 0; i < MAX_TRACKS; i++) begin
+        track_first[i] = -1;
+    end
+    filler_position = 0;
+    driven_window[0] = 10'h000;
+    driven_window[1] = 10'h000;
+    track_planned_first = -1;
+endfunction
+
 // two heads of the planned track, padded to one length, onto the end of the tape
 function automatic int push_track();
     int          track;

@@ -49,6 +49,31 @@ logic [1:0]  last_frame_flags = 2'b00;
 logic [63:0] last_frame_fields = '0;
 logic        last_frame_seen = 1'b0;
 
+function automatic void restart_servo_checker();
+    for (int head = 0; head < 2; head++) begin
+        last_gate_low[head] = -1;
+        segment_start[head] = 0;
+        segment_alive[head] = 1'b0;
+        pilot_increment_model[head] = 16'h0000;
+    end
+    segment_id = 0;
+    switch_first = -1;
+    last_switch_sample = -100000;
+    windows.delete();
+    increment_change_time = -1.0e12;
+    frame_shift = '0;
+    frame_count = 0;
+    frame_rising = 1'b0;
+    frame_rise_time = 0.0;
+    frames_checked = 0;
+    frames_one_head = 0;
+    frames_valid = 0;
+    worst_servo_latency = 0.0;
+    last_frame_flags = 2'b00;
+    last_frame_fields = '0;
+    last_frame_seen = 1'b0;
+endfunction
+
 function automatic void build_pilot_tables();
     for (int q = 0; q < 64; q++) begin
         cosine_table[q] = $rtoi($floor(127.0 * $cos(6.283185307179586 * real'(q) / 64.0) + 0.5));
@@ -298,6 +323,11 @@ function automatic void servo_frame_done(input logic [FRAME_BITS-1:0] frame, inp
     last_frame_fields = frame[63:0];
     last_frame_seen = 1'b1;
     drop_front_window();
+endfunction
+
+// a window has ended and its frame has not started yet
+function automatic logic frame_due();
+    return windows.size() > 0 && frame_count == 0 && !frame_rising && $realtime >= real'(windows[0].end_ps) / 1000.0;
 endfunction
 
 // servo link, sampled on the rising edge of servo_clk

@@ -13,6 +13,13 @@ int          request_clocks = 0;
 logic [31:0] request_received = '0;
 logic        request_pending = 1'b0;
 
+// only between tests, when no frame is in progress
+function automatic void restart_spi_host();
+    spi_free_time = 0.0;
+    reset_release_time = 0.0;
+    spi_frames = 0;
+endfunction
+
 // frames are run by one process, because the simulator copies a task into each of its callers
 task automatic spi_frame(input int length, input logic [31:0] command, input int clocks, output logic [31:0] received);
     request_length = length;

@@ -9,6 +9,13 @@ logic    capture_bits [$];
 int      capture_frames = 0;
 realtime capture_frame_rise = 0.0;
 
+function automatic void restart_test_mode();
+    capture_checking = 1'b0;
+    capture_bits.delete();
+    capture_frames = 0;
+    capture_frame_rise = 0.0;
+endfunction
+
 // the first and last 16 samples of the window sit at one extreme and the
 // samples around it near the other, so a window that starts s samples early
 // moves the sum of its samples by 63 s, and one that starts late by 47 s

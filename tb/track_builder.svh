@@ -69,6 +69,16 @@ function automatic void plan_clear();
     plan_decoy = 1'b0;
 endfunction
 
+function automatic void restart_track_builder();
+    plan_clear();
+    tracks_built = 0;
+    for (int head = 0; head < 2; head++) begin
+        build_bit[head].delete();
+        build_gate[head].delete();
+        build_comma[head].delete();
+    end
+endfunction
+
 function automatic void plan_block(input int head, input int address, input int fault = FAULT_NONE,
                                    input int fault_word = 0, input int fill = -1);
     block_plan_t entry;

@@ -64,7 +64,9 @@ module weaverbird_tb;
     int     errors = 0;
     string  first_error = "";
     realtime watchdog_limit = 5.0e6;
+    realtime watchdog_deadline = 5.0e6;
     realtime afe_period = 12.5;
+    realtime afe_low_extra = 0.0;
     real     afe_duty = 0.5;
     longint  core_cycles = 0;
 
@@ -121,7 +123,8 @@ module weaverbird_tb;
     initial begin : afe_clock
         #(1.3);
         forever begin
-            #(afe_period * (1.0 - afe_duty));
+            #(afe_period * (1.0 - afe_duty) + afe_low_extra);
+            afe_low_extra = 0.0;
             afe_clk = 1'b1;
             #(afe_period * afe_duty);
             afe_clk = 1'b0;
@@ -187,9 +190,20 @@ module weaverbird_tb;
         end
     end
 
-    // BIST_FINISHED may be set in the same step as bist_done rises
+    // a frame start sets PILOT_FRAME, and PILOT_MISSED where PILOT_FRAME was still set
+    always @(posedge servo_frame) begin
+        if (judging && rst_n) begin
+            if (frame_flag_held()) begin
+                sticky_model[6] = 1'b1;
+            end
+            sticky_model[5] = 1'b1;
+        end
+    end
+
+    // BIST_FINISHED may be set in the same step as bist_done rises, and the frame bits a few cycles before servo_frame
     always @(posedge irq) begin
-        if (judging && rst_n && (sticky_model & irq_enable_model) == 5'b00000 && !(bist_running && irq_enable_model[4])) begin
+        if (judging && rst_n && (sticky_model & irq_enable_model) == 7'd0 && !(bist_running && irq_enable_model[4]) &&
+            !(frame_due() && (irq_enable_model[5] || (irq_enable_model[6] && frame_flag_held())))) begin
             bench_error("irq rose with no enabled sticky event");
         end
     end
@@ -221,8 +235,9 @@ module weaverbird_tb;
         running_now[1] = 1'b0;
         bist_running = 1'b0;
         bist_refused = 1'b0;
-        sticky_model = 5'b00000;
-        irq_enable_model = 5'b00000;
+        sticky_model = 7'd0;
+        irq_enable_model = 7'd0;
+        frame_clear_time = -1.0e12;
         clear_chip_taps();
         pilot_increment_model[0] = 16'h0000;
         pilot_increment_model[1] = 16'h0000;
@@ -243,9 +258,13 @@ module weaverbird_tb;
         set_control({14'h0000, enables});
     endtask
 
+    function automatic void print_summary();
+        $display("SUMMARY %s bytes %0d halves %0d frames %0d spi frames %0d errors %0d", test_name, bytes_received,
+                 halves_received, frames_checked, spi_frames, errors);
+    endfunction
+
     task automatic finish_run();
-        $display("SUMMARY bytes %0d halves %0d frames %0d spi frames %0d errors %0d", bytes_received, halves_received,
-                 frames_checked, spi_frames, errors);
+        print_summary();
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -254,10 +273,67 @@ module weaverbird_tb;
         $finish;
     endtask
 
+    `include "pilot_frame.svh"
     `include "runs.svh"
 
+    task automatic run_test(input string name);
+        case (name)
+            "workload": run_workload();
+            "bist": run_bist();
+            "resets": run_resets();
+            "head_switch": run_head_switch();
+            "disable": run_disable();
+            "spi": run_spi();
+            "parity": run_parity();
+            "ready": run_ready();
+            "scramble": run_scramble();
+            "equalizer": run_equalizer();
+            "test_mode": run_test_mode();
+            "bist_fault": run_bist_fault();
+            "pilot_frame": run_pilot_frame();
+            default: bench_error($sformatf("unknown test %s", name));
+        endcase
+    endtask
+
+    // A chained test starts as if the run began with it. rst_n falls, any head switch pulse still in flight
+    // ends, and every model and checker then returns to its start, so only the error count carries over.
+    task automatic restart_bench(input int next_seed);
+        rst_n = 1'b0;
+        judging = 1'b0;
+        tape.delete();
+        #(4.0 * afe_period);
+
+        restart_track_builder();
+        restart_sample_driver();
+        restart_channel();
+        restart_chip_model();
+        restart_servo_checker();
+        restart_byte_checker();
+        restart_spi_host();
+        restart_test_mode();
+        restart_pilot_frame();
+        afe_period = 12.5;
+        afe_low_extra = 0.0;
+        fmt_clk_last = 0.0;
+        servo_clk_last = 0.0;
+        fmt_clk_edges = 0;
+        servo_clk_edges = 0;
+        bist_done_time = 0.0;
+        afe_a_gate = 1'b0;
+        afe_b_gate = 1'b0;
+        afe_a_sample = 6'd0;
+        afe_b_sample = 6'd0;
+        head_switch = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        seed = next_seed;
+        void'($urandom(seed));
+    endtask
+
     initial begin : main
-        real period;
+        real   period;
+        string next_test;
+        int    next_seed;
 
         $timeformat(-9, 3, " ns", 12);
         if ($value$plusargs("period_ns=%f", period)) begin
@@ -271,38 +347,34 @@ module weaverbird_tb;
         #0;
         build_decode_tables();
         build_pilot_tables();
-        for (int head = 0; head < 2; head++) begin
-            tone_clock[head] = 0;
-            for (int k = 0; k < RESPONSE_LENGTH; k++) begin
-                symbol_history[head][k] = -1.0;
-            end
-        end
+        restart_channel();
         check_line_code();
-        $display("RUN %s seed %0d core period %0.3f ns afe_clk high %0.0f%%", test_name, seed, core_period, 100.0 * afe_duty);
 
+        // each test of a chained run gets the whole limit
         fork
             begin
-                #(watchdog_limit);
-                bench_error($sformatf("watchdog: run not finished after %0.1f ms", watchdog_limit / 1.0e6));
+                while ($realtime < watchdog_deadline) begin
+                    #(watchdog_deadline - $realtime);
+                end
+                bench_error($sformatf("watchdog: %s not finished after %0.1f ms", test_name, watchdog_limit / 1.0e6));
                 finish_run();
             end
         join_none
 
-        case (test_name)
-            "workload": run_workload();
-            "bist": run_bist();
-            "resets": run_resets();
-            "head_switch": run_head_switch();
-            "disable": run_disable();
-            "spi": run_spi();
-            "parity": run_parity();
-            "ready": run_ready();
-            "scramble": run_scramble();
-            "equalizer": run_equalizer();
-            "test_mode": run_test_mode();
-            "bist_fault": run_bist_fault();
-            default: bench_error($sformatf("unknown test %s", test_name));
-        endcase
+        watchdog_deadline = $realtime + watchdog_limit;
+        $display("RUN %s seed %0d core period %0.3f ns afe_clk high %0.0f%%", test_name, seed, core_period, 100.0 * afe_duty);
+        run_test(test_name);
+
+        if ($value$plusargs("then=%s", next_test)) begin
+            print_summary();
+            next_seed = seed + 1;
+            void'($value$plusargs("then_seed=%d", next_seed));
+            restart_bench(next_seed);
+            test_name = next_test;
+            watchdog_deadline = $realtime + watchdog_limit;
+            $display("RUN %s seed %0d, chained at %0.3f us", test_name, seed, $realtime / 1000.0);
+            run_test(test_name);
+        end
         finish_run();
     end
 
