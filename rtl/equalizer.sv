@@ -3,6 +3,7 @@ module equalizer #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
     input  logic                 clear,
     input  logic                 in_valid,
     input  logic [5:0]           in_sample,

@@ -1,6 +1,7 @@
 module pilot_demodulator (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        in_valid,
     input  logic [5:0]  in_sample,
     input  logic        in_gate,

@@ -6,6 +6,7 @@ module read_channel #(
     input  logic                 afe_clk,
     input  logic                 afe_rst_n,
     input  logic                 test_mode,
+    input  logic                 scan_en,
     input  logic [5:0]           pad_sample,
     input  logic                 pad_gate,
     input  logic                 head_switch_pulse,
@@ -72,6 +73,7 @@ module read_channel #(
     pilot_demodulator u_pilot (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .in_valid    (fifo_valid),
         .in_sample   (fifo_sample),
         .in_gate     (fifo_gate),
@@ -94,6 +96,7 @@ module read_channel #(
     equalizer #(.N_TAPS(N_TAPS)) u_equalizer (
         .clk         (channel_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .clear       (pipeline_clear),
         .in_valid    (fifo_valid & running),
         .in_sample   (fifo_sample),
@@ -114,6 +117,7 @@ module read_channel #(
     viterbi u_viterbi (
         .clk       (channel_clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .clear     (pipeline_clear),
         .in_valid  (equalizer_valid),
         .in_sample (equalizer_sample),

@@ -3,6 +3,7 @@ module register_file #(
 ) (
     input  logic                 clk,
     input  logic                 rst_n,
+    input  logic                 scan_en,
     input  logic                 request_toggle,
     input  logic                 request_write,
     input  logic [6:0]           request_address,

@@ -3,6 +3,7 @@ module sram_256x32 (
     input  logic        bist_clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        request,
     input  logic        write,
     input  logic [7:0]  address,

@@ -1,6 +1,7 @@
 module viterbi (
     input  logic       clk,
     input  logic       rst_n,
+    input  logic       scan_en,
     input  logic       clear,
     input  logic       in_valid,
     input  logic [7:0] in_sample,
