@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/eco build/handoff build/handoff-1.0 build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/eco build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -82,6 +82,21 @@ units:
 reference:
 	python3 model/check.py
 
+# each unit bench with a patch in tests/units/faults must fail on a copy of the
+# RTL with that patch applied
+UNIT_FAULTS := $(wildcard tests/units/faults/*.patch)
+
+.PHONY: units-fails
+units-fails:
+	@for fault in $(UNIT_FAULTS); do \
+	    bench=$$(basename $$fault .patch); copy=build/unit-faults/$$bench; \
+	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl tests tools $$copy/ \
+	        && patch -p1 --batch -d $$copy -i $$PWD/$$fault > $$copy.log || exit 1; \
+	    if (cd $$copy && BUILD_DIR=$$PWD/build/units tools/run_bench.sh verilator tests/units/$$bench) \
+	        >> $$copy.log 2>&1; then echo "$$bench passed on $$fault"; exit 1; fi; \
+	    echo "$$bench fails on $$fault: $$(grep -c "^FAIL at" $$copy.log) failed checks shown"; \
+	done
+
 # the macros' fault model against the kit's functional model, on every run of the chip bench
 .PHONY: bench-models
 bench-models:
@@ -101,18 +116,17 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
 
-# views of the ECO chip for chip integration: GDS, LEF, netlist, SDC, one SPEF,
-# and Liberty at each corner (make handoff-1.0 writes those of release 1.0)
+# views for chip integration: GDS, LEF, netlist, SDC, one SPEF, and Liberty at
+# each corner, each corner's timing view in a run of its own
 .PHONY: handoff
-handoff: eco-final
-	rm -rf build/handoff build/eco/handoff
-	mkdir -p build/eco/handoff
+handoff: final
+	rm -rf build/handoff
+	mkdir -p build/handoff
 	for corner in slow fast; do \
-	    FLOW_BUILD=build/eco HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/eco/handoff/$$corner.log 2>&1 \
-	        || { tail -20 build/eco/handoff/$$corner.log; exit 1; }; \
+	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
+	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
 	done
-	cp build/eco/final/weaverbird.gds build/eco/handoff/weaverbird.gds
-	mv build/eco/handoff build/handoff
+	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
 
 # pad list of the final layout, compared with the interface chapter's ports
 PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -139,14 +153,18 @@ pad-list-fails: build/final/weaverbird.def
 	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
 	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
 
-# every check of release 1.0 and then of the ECO chip, from the RTL to the
-# sealed GDS; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# every check, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-1.0
-signoff: signoff-1.0 signoff-eco
-
-signoff-1.0: final clock-offset scan-shift four-state pad-list pad-list-fails
+.PHONY: signoff power-groups
+signoff: final clock-offset scan-shift four-state pad-list pad-list-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
+
+# the power check's instances grouped by unit and by cell class
+POWER_INSTANCES ?= build/signoff/power/instances.tsv
+
+power-groups:
+	python3 flow/power_groups.py $(POWER_INSTANCES)
 
 # the checks of every landing
 .PHONY: ci bench-ci early-placed
@@ -156,7 +174,7 @@ bench-ci:
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci eco-bench place equiv-placed early-placed check-floorplan
+ci: bench-ci place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

@@ -1,7 +1,13 @@
-# Release 1.1: the pilot frame interrupt, a functional ECO on the routed
-# database of release 1.0. The patched sources and every ECO result live under
-# build/eco, and the release 1.0 results stay where they are.
-ECO_PATCH := eco/pilot_frame_interrupt.patch
+# A functional ECO: a patch of the sources, applied to a copy, and its logic
+# put into a routed database of the main flow. The patched sources and every
+# ECO result live under build/eco, and the main results stay where they are.
+# make signoff-eco ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/NAME.toml [ECO_BASE=...]
+# The configuration holds the ECO's frozen table and its targets as goals.
+ECO_PATCH ?=
+ECO_CONFIG ?=
+ECO_BASE ?= build/final/weaverbird.odb
+ECO_BASE_NETLIST ?= build/synth/weaverbird.v
+ECO_PREFIX ?= eco
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
@@ -10,10 +16,11 @@ ECO_BASE_FILES := $(sort $(shell find rtl tb tests -type f)) design.json
 ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-sources eco-synth eco-equiv eco eco-final eco-bench eco-clock-offset eco-scan-shift \
-    eco-four-state eco-pad-list eco-picture signoff-eco handoff-1.0
+    eco-four-state eco-pad-list eco-picture signoff-eco
 
-# sources of release 1.0 with the patch applied
+# the main sources with the patch applied
 $(ECO_BUILD)/sources.sha: FORCE
+	$(if $(ECO_PATCH),,$(error set ECO_PATCH to the patch of the change))
 	$(call stamp,$(ECO_PATCH) eco/sources.py $(ECO_BASE_FILES),sources)
 
 $(ECO_DESIGN): $(ECO_BUILD)/sources.sha
@@ -21,7 +28,7 @@ $(ECO_DESIGN): $(ECO_BUILD)/sources.sha
 
 eco-sources: $(ECO_DESIGN)
 
-# the patched RTL synthesized as release 1.0 was
+# the patched RTL, synthesized as the main RTL is
 $(ECO_BUILD)/synth/inputs.sha: $(ECO_DESIGN) FORCE
 	$(call stamp,$(ECO_DESIGN) $(SDC) $(SYNTH_SCRIPT) $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))'),eco synthesis)
 
@@ -32,8 +39,8 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha
 
 eco-synth: $(ECO_NETLIST)
 
-# the patch on the routed release database, then its seal ring, fill and GDS
-ECO_INPUTS := build/final/weaverbird.odb build/synth/weaverbird.v $(ECO_NETLIST) flow/eco.tcl \
+# the patch on the routed base database, then its seal ring, fill and GDS
+ECO_INPUTS := $(ECO_BASE) $(ECO_BASE_NETLIST) $(ECO_NETLIST) flow/eco.tcl \
     flow/eco_patch.py flow/eco_settings.tcl flow/stitch.tcl $(flow_common)
 
 $(ECO_BUILD)/route/inputs.sha256: $(ECO_INPUTS) FORCE
@@ -45,7 +52,7 @@ $(ECO_BUILD)/route/weaverbird.odb: $(ECO_BUILD)/route/inputs.sha256
 	@echo "flow: eco"
 	@mkdir -p $(ECO_BUILD)/place
 	@start=$$(date +%s); \
-	ECO_START=build/final/weaverbird.odb ECO_PATCH=$(ECO_BUILD)/patch.txt ECO_NETLIST=$(ECO_NETLIST) \
+	ECO_START=$(ECO_BASE) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_PREFIX=$(ECO_PREFIX) ECO_PATCH=$(ECO_BUILD)/patch.txt ECO_NETLIST=$(ECO_NETLIST) \
 	FLOW_BUILD=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(ECO_BUILD)/place/eco.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/place/eco.log; exit 1; }; \
 	echo "flow: eco took $$(( $$(date +%s) - start )) s"
@@ -77,7 +84,8 @@ eco-equiv: $(ECO_BUILD)/route/weaverbird.odb
 
 # the patched testbench on the patched RTL
 eco-bench: $(ECO_DESIGN)
-	signoff run signoff/weaverbird_eco.toml --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
+	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the ECO's sign-off configuration))
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
 
 # the checks of the layout that sign-off does not make, on the ECO chip
 eco-clock-offset: $(ECO_BUILD)/final/weaverbird.def
@@ -92,13 +100,13 @@ eco-four-state: $(ECO_BUILD)/route/weaverbird.odb
 	tools/four_state.sh $(ECO_SCAN)/four-state-rtl rtl $(ECO_RTL)
 	tools/four_state.sh $(ECO_SCAN)/four-state-netlist netlist $(ECO_BUILD)/route/weaverbird.v
 
-# the pins of the ECO chip are those of release 1.0
+# the pins of the ECO chip are those of the base
 eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	$(PAD_LIST) --def $< --interface doc/interface.rst --out $(ECO_BUILD)/pad_list.rst
-	tail -n +2 doc/pad_list.rst > $(ECO_BUILD)/pad_list_1.0.txt
-	tail -n +2 $(ECO_BUILD)/pad_list.rst > $(ECO_BUILD)/pad_list_1.1.txt
-	cmp $(ECO_BUILD)/pad_list_1.0.txt $(ECO_BUILD)/pad_list_1.1.txt
-	@echo "pad list: the pads of the ECO chip are those of release 1.0"
+	tail -n +2 doc/pad_list.rst > $(ECO_BUILD)/pad_list_base.txt
+	tail -n +2 $(ECO_BUILD)/pad_list.rst > $(ECO_BUILD)/pad_list_eco.txt
+	cmp $(ECO_BUILD)/pad_list_base.txt $(ECO_BUILD)/pad_list_eco.txt
+	@echo "pad list: the pads of the ECO chip are those of the base"
 
 # the register file's area before and after the change
 ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
@@ -108,15 +116,5 @@ eco-picture: $(ECO_BUILD)/final/weaverbird.def build/final/weaverbird.def flow/e
 	    --lef $(ECO_LEF) --out-before runs/eco_before.png --out-after runs/eco_after.png
 
 signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list
-	signoff run signoff/weaverbird_eco.toml --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)
-
-# views of release 1.0, kept buildable beside those of the ECO chip
-handoff-1.0: final
-	rm -rf build/handoff-1.0 build/handoff
-	mkdir -p build/handoff
-	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
-	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
-	done
-	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
-	mv build/handoff build/handoff-1.0
+	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the ECO's sign-off configuration))
+	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)

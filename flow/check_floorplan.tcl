@@ -361,13 +361,19 @@ judge [expr {[is_scan_flop $miso] && [falling_edge $miso] && $miso in $chained}]
 # scan enable tree
 set enable_loads [through_buffers [pad_net $scan_enable_pad p2c]]
 set enabled 0
+set gates 0
 foreach iterm $enable_loads {
-    if {[[$iterm getMTerm] getName] eq "SCE"} {
+    if {[[$iterm getMTerm] getName] ne "SCE"} {
+        continue
+    }
+    if {[is_scan_flop [$iterm getInst]]} {
         incr enabled
+    } elseif {[[[$iterm getInst] getMaster] getName] in $scan_exempt_cells} {
+        incr gates
     }
 }
-judge [expr {$enabled == [llength $flops] && [llength $enable_loads] == $enabled}] \
-    "scan_en reaches $enabled of [llength $flops] scan enables and nothing else"
+judge [expr {$enabled == [llength $flops] && [llength $enable_loads] == $enabled + $gates}] \
+    "scan_en reaches $enabled of [llength $flops] scan enables, $gates clock gates' test enables and nothing else"
 set widest 0
 set queue [list [pad_net $scan_enable_pad p2c]]
 while {[llength $queue] > 0} {

@@ -25,9 +25,50 @@ set bist_gate [$block findInst $bist_clock_gate]
 set bist_net [[$bist_gate findITerm GCLK] getNet]
 [$bist_gate findITerm CLK] disconnect
 
+# Each wrapper's registers and clock gates hang on a buffer of their own, so
+# that the tree builder makes one sub-tree for the wrapper and balances it
+# against the rest. Its delay chain goes in ahead of that buffer later.
+set clock_pad [$block findInst u_pad_core_clk]
+set root_net [[$clock_pad findITerm p2c] getNet]
+set wrapper_roots {}
+foreach inst $macros {
+    set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+    set sinks {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$root_net getITerms] {
+        set sink [$iterm getInst]
+        if {[string match $wrapper.* [$sink getName]] && [$iterm isInputSignal]} {
+            lappend sinks $iterm
+            lassign [$sink getLocation] x y
+            set sum_x [expr {$sum_x + $x * $unit}]
+            set sum_y [expr {$sum_y + $y * $unit}]
+        }
+    }
+    if {[llength $sinks] == 0} {
+        error "cts: no clock sinks in $wrapper"
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $wrapper_root_buffer] $wrapper.clock_root]
+    $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $sinks]}]] \
+        [ord::microns_to_dbu [expr {$sum_y / [llength $sinks]}]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $root_net
+    set net [odb::dbNet_create $block $wrapper.clock_root]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lappend wrapper_roots $buffer
+    puts "cts: [llength $sinks] clock sinks of $wrapper behind [$buffer getName]"
+}
+global_connect
+detailed_placement
+
 # balanced tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew
+    -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -no_gate_clones
 
 # sram branch
 proc place_cell {inst x y} {
@@ -97,9 +138,7 @@ proc head_branch {name input root_x root_y head pin} {
     }
 }
 
-set kept_cells {}
-set clock_pad [$block findInst u_pad_core_clk]
-set root_net [[$clock_pad findITerm p2c] getNet]
+set kept_cells $wrapper_roots
 set pad_box [$clock_pad getBBox]
 lassign [core_box] core_left core_bottom core_right core_top
 set root_x [expr {([$pad_box xMin] + [$pad_box xMax]) * $unit / 2.0}]
@@ -119,32 +158,19 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The wrapper registers of each macro are clocked late through delay cells,
-# one chain for each leaf net, so that the macro clock pins lead them at both
-# corners. The rest of the tree keeps its latency, because the pad timing of
-# the test modes cannot absorb a later clock.
-array set leaves {}
-set count 0
-foreach inst $macros {
-    foreach clock_pin {A_CLK A_BIST_CLK} {
-        foreach pin [wrapper_flops [$inst getName] $clock_pin] {
-            set name [get_full_name $pin]
-            set net [[[$block findITerm $name] getNet] getName]
-            if {![info exists leaves($net)] || $name ni $leaves($net)} {
-                lappend leaves($net) $name
-                incr count
-            }
-        }
-    }
-}
-foreach net [array names leaves] {
+# Each wrapper's sub-tree is clocked late through one delay chain ahead of its
+# root buffer, so that the macro clock pins lead every wrapper register at both
+# corners. The rest of the tree keeps its latency, because the pad timing of the
+# test modes cannot absorb a later clock.
+foreach buffer $wrapper_roots {
+    set input [get_pins [$buffer getName]/A]
     foreach cell $wrapper_delay {
-        set delay [insert_buffer -buffer_cell $cell -load_pins [get_pins $leaves($net)] \
+        set delay [insert_buffer -buffer_cell $cell -load_pins $input \
             -buffer_name wrapper_delay -net_name wrapper_delay]
         lappend kept_cells [$block findInst [get_full_name $delay]]
     }
 }
-puts "cts: $count wrapper registers behind [array size leaves] delay chains"
+puts "cts: [llength $wrapper_roots] wrapper sub-trees behind delay chains"
 
 global_connect
 detailed_placement

@@ -1,10 +1,10 @@
-# functional ECO on the routed release database
+# functional ECO on a routed database
 set eco_start $::env(ECO_START)
 set eco_patch $::env(ECO_PATCH)
-set eco_prefix pilot_eco
+set eco_prefix $::env(ECO_PREFIX)
 
 # netlists compared by the patch script
-set eco_release_netlist build/synth/weaverbird.v
+set eco_release_netlist $::env(ECO_BASE_NETLIST)
 set eco_netlist $::env(ECO_NETLIST)
 
 # fillers are taken out this far around each new cell, and the gaps filled again

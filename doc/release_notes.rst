@@ -1,0 +1,82 @@
+Release notes
+=============
+
+Release 2.0
+-----------
+
+Release 2.0 is a new layout of the whole chip from synthesis to the sealed,
+filled GDS, with the function, pins, outline, pad ring and modes of release
+1.1 and lower core power. Its RTL is that of release 1.1 with the pilot frame
+interrupt folded into the sources, register clock gates on the banks that
+hold their value on most cycles, and one clock delay chain for each SRAM
+wrapper in place of the chains on the wrapper registers' leaf nets. The
+testbench of release 1.1 is unchanged, so the workload that measures the
+power is the same. The gates are listed in the specification, section "Clock
+gating", and the power record is ``runs/power.rst``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``7a749a1``. It adds STATUS bits 13 (PILOT_FRAME) and
+14 (PILOT_MISSED) and their enables in IRQ_ENABLE, so the servo firmware
+learns of each new frame of pilot results and of a frame that it missed. It
+was built as a functional ECO on the routed database of release 1.0, whose
+RTL and layout scripts stayed unchanged. The RTL and testbench changes were a
+patch that make applied to a copy of the sources, and the ECO stage
+(``flow/eco.tcl``) took the new logic from the resynthesized patched RTL onto
+the 1.0 database: 24 gates, four scan registers on a clock leaf of their own
+and one fan-out buffer were added, 14 gates of the old cones were removed, no
+1.0 cell moved, and only the 73 nets whose pins changed were routed again.
+Its own sign-off configuration held the same locked limits, a frozen table
+that started from the final layout of release 1.0, and the ECO's targets as
+goals. ``runs/eco.rst`` records the ECO, with pictures of the register file's
+area before and after.
+
+The whole sign-off run of ``7a749a1`` from a clean checkout (signoff 1.6d,
+37 minutes) ended SIGNOFF OPEN for release 1.0 and for the ECO chip, with the
+routing check's count of the bond pads as the one open item of each. The ECO
+chip's figures: DRC 0 markers, LVS 23 of 23, static IR drop 0.156% VDD and
+0.167% VSS at 65.6 mW, coverage 99.63% of lines and 99.39% of branches,
+mutants 26 of 30 and 20 of 20 in control, 30 cells added (at most 33), 14
+removed (at most 14), none moved or resized, 103 nets rerouted (at most 150).
+Its slack and hold were those of release 1.0 in every mode and corner, within
+1 ps.
+
+The ECO's new registers took a clock leaf buffer of their own beside the
+nearest leaf, because every leaf near them already drove Liberty's limit of
+eight registers. The frozen table started from the final DEF of release 1.0,
+because sign-off's timer could not read the router's database schema.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``75b37b8``. It holds the RTL, the testbench with its
+memory fault model, the constraints of the four modes, and the flow that
+builds the sealed, filled GDS from them, with the sign-off configuration and
+the records of the runs. Its whole sign-off run from a clean checkout ended
+SIGNOFF OPEN with 28 checks passed and the routing check open, recorded in
+``runs/release.rst``.
+
+Open items of releases 1.0 and 1.1
+----------------------------------
+
+Both releases leave open the routing check's count of the bond pads (a fault
+of the check, with the floorplan check standing in), and the locked limits'
+planned cell count of 62,000, which is twice the requirements' figure of
+about 31,000.
+
+Rebuilding an earlier release
+-----------------------------
+
+A clone of the repository does not carry the release tags, so each release is
+rebuilt from its commit:
+
+.. code-block:: sh
+
+   git checkout 75b37b8 && make signoff        # release 1.0
+   git checkout 7a749a1 && make signoff        # release 1.0 and the ECO chip of release 1.1
+   git checkout 7a749a1 && make handoff        # views of release 1.1
+   git checkout 7a749a1 && make handoff-1.0    # views of release 1.0
+
+At ``7a749a1``, ``make eco-final`` runs the ECO of release 1.1 on the routed
+1.0 database and ``make signoff-eco`` signs off the ECO chip alone.
