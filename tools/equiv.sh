@@ -33,14 +33,36 @@ if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; th
 fi
 
 # With scan inserted the proof compares the functional mode, and the scan
-# simulation covers the test modes. The pads are boxes to the proof, so a constant on the scan_en port does not
-# pass through its pad: the copy of the netlist takes the pad's output as 0.
+# simulation covers the test modes. The pads are boxes to the proof, so a
+# constant on the scan_en port does not pass through its pad: in both designs
+# the pad's output is cut and tied to 0, since the RTL's clock gates read it too.
+tie_scan_enable() {
+    python3 - "$1" <<'TIE' || { echo "equiv: no net on the scan_en pad in $1" >&2; exit 5; }
+import re, sys
+path = sys.argv[1]
+text = open(path).read()
+pad = re.search(r"u_pad_scan_en\s*\((.*?)\);", text, re.S)
+if not pad:
+    sys.exit(1)
+net = re.search(r"\.p2c\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)", pad.group(1))
+if not net:
+    sys.exit(0 if re.search(r"\.p2c\s*\(\s*\)", pad.group(1)) else 1)
+body = pad.group(1).replace(net.group(0), ".p2c()")
+text = text[:pad.start(1)] + body + text[pad.end(1):]
+name = net.group(1).strip()
+if name.startswith("\\"):
+    name += " "
+module = re.search(r"module\s+weaverbird\b.*?endmodule", text, re.S)
+end = module.end() - len("endmodule")
+text = text[:end] + f" assign {name} = 1'b0;\n" + text[end:]
+open(path, "w").write(text)
+TIE
+}
+
 constants=""
-if grep -q "SCE" "$work/in/weaverbird.v"; then
-    enable=$(grep "u_pad_scan_en (" "$work/in/weaverbird.v" | sed -n 's/.*\.p2c(\([^)]*\)).*/\1/p')
-    [ -n "$enable" ] || { echo "equiv: no net on the scan_en pad" >&2; exit 5; }
-    sed -i -e "s/u_pad_scan_en (\.p2c($enable),/u_pad_scan_en (.p2c(),/" \
-        -e "s/^endmodule/ assign $enable = 1'b0;\nendmodule/" "$work/in/weaverbird.v"
+if grep -q "sg13g2_sdfrbp" "$work/in/weaverbird.v"; then
+    tie_scan_enable "$work/in/weaverbird.v"
+    tie_scan_enable "$work/in/reference.v"
     constants="constants: {scan_en: 0, test_mode: 0}
 "
 fi
