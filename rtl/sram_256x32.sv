@@ -44,7 +44,10 @@ module sram_256x32 (
     logic        read_q;
     logic [7:0]  address_q;
     logic [31:0] write_data_q;
+    logic        request_clk;
 
+    // the macro enables stay on clk, because under the request gate A_MEN would
+    // stay high after a request and the macro would repeat the access
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_q <= 1'b0;
@@ -57,7 +60,14 @@ module sram_256x32 (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_request_clock_gate (
+        .clk      (clk),
+        .enable   (request),
+        .test_mode(scan_en),
+        .gated_clk(request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
         if (!rst_n) begin
             address_q <= 8'h00;
             write_data_q <= 32'h0000_0000;
@@ -79,6 +89,7 @@ module sram_256x32 (
     logic [7:0] bist_address_q;
     logic       bist_even_q;
     logic       bist_odd_q;
+    logic       bist_request_clk;
 
     assign bist_request = (bist_write | bist_read) & ~enable_switching;
     assign bist_even = bist_invert ^ (bist_checker & ~bist_address[0]);
@@ -89,13 +100,28 @@ module sram_256x32 (
             bist_request_q <= 1'b0;
             bist_write_q <= 1'b0;
             bist_read_q <= 1'b0;
-            bist_address_q <= 8'h00;
-            bist_even_q <= 1'b0;
-            bist_odd_q <= 1'b0;
         end else begin
             bist_request_q <= bist_request;
             bist_write_q <= bist_write;
             bist_read_q <= bist_read;
+        end
+    end
+
+    // address and pattern load only on a self-test access and keep its values
+    // after the test, because only the access and its compare read them
+    clock_gate u_bist_request_clock_gate (
+        .clk      (clk),
+        .enable   (bist_write | bist_read),
+        .test_mode(scan_en),
+        .gated_clk(bist_request_clk)
+    );
+
+    always_ff @(posedge bist_request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bist_address_q <= 8'h00;
+            bist_even_q <= 1'b0;
+            bist_odd_q <= 1'b0;
+        end else begin
             bist_address_q <= bist_address;
             bist_even_q <= bist_even;
             bist_odd_q <= bist_odd;
@@ -132,7 +158,31 @@ module sram_256x32 (
         .A_BIST_BM  ({32{1'b1}})
     );
 
+    // capture
+    // read_data loads only at the edge after a read, because A_DOUT changes only
+    // at an edge that reads
+    logic macro_read;
+    logic read_performed;
+    logic capture_clk;
+
+    assign macro_read = bist_enable_late ? (macro_bist_enable & bist_read_q) : (macro_enable & read_q);
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_performed <= 1'b0;
+        end else begin
+            read_performed <= macro_read;
+        end
+    end
+
+    clock_gate u_capture_clock_gate (
+        .clk      (clk),
+        .enable   (read_performed),
+        .test_mode(scan_en),
+        .gated_clk(capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 32'h0000_0000;
         end else begin
