@@ -125,7 +125,23 @@ module register_file #(
     assign start_refused = start_written & ~start_allowed;
     assign enable_refused = write_control & enable_written & testing;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // control, sticky status and interrupt enables
+    // The gate opens on any write and on every sticky event, and each register
+    // keeps its own load condition. Both refusals come with a CONTROL write and
+    // a missed frame with a frame start, so they need no term of their own.
+    logic control_clock_enable;
+    logic control_clk;
+
+    assign control_clock_enable = write_request | frame_start | bist_finished | a_overflow | b_overflow;
+
+    clock_gate u_control_clock_gate (
+        .clk      (clk),
+        .enable   (control_clock_enable),
+        .test_mode(scan_en),
+        .gated_clk(control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_enable <= 1'b0;
             b_enable <= 1'b0;
@@ -160,7 +176,7 @@ module register_file #(
                             b_overflow, a_overflow};
     assign sticky_clear = write_status ? request_data[14:8] : 7'd0;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             sticky <= 7'd0;
         end else begin
@@ -171,7 +187,7 @@ module register_file #(
     // interrupt
     logic [6:0] irq_enable;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
             irq_enable <= 7'd0;
         end else if (write_irq_enable) begin
@@ -194,8 +210,29 @@ module register_file #(
     logic [15:0] b_blocks_good;
     logic [15:0] b_blocks_bad;
     logic [15:0] b_violations;
+    logic        a_counters_clock_enable;
+    logic        b_counters_clock_enable;
+    logic        a_counters_clk;
+    logic        b_counters_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign a_counters_clock_enable = a_soft_reset | a_block_good | a_block_bad | a_code_violation;
+    assign b_counters_clock_enable = b_soft_reset | b_block_good | b_block_bad | b_code_violation;
+
+    clock_gate u_a_counters_clock_gate (
+        .clk      (clk),
+        .enable   (a_counters_clock_enable),
+        .test_mode(scan_en),
+        .gated_clk(a_counters_clk)
+    );
+
+    clock_gate u_b_counters_clock_gate (
+        .clk      (clk),
+        .enable   (b_counters_clock_enable),
+        .test_mode(scan_en),
+        .gated_clk(b_counters_clk)
+    );
+
+    always_ff @(posedge a_counters_clk or negedge rst_n) begin
         if (!rst_n) begin
             a_blocks_good <= 16'd0;
             a_blocks_bad <= 16'd0;
@@ -217,7 +254,7 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge b_counters_clk or negedge rst_n) begin
         if (!rst_n) begin
             b_blocks_good <= 16'd0;
             b_blocks_bad <= 16'd0;
@@ -239,42 +276,82 @@ module register_file #(
         end
     end
 
-    // pilot increments
-    always_ff @(posedge clk or negedge rst_n) begin
+    // pilot increments, written whole
+    logic pilot_increment_1_clk;
+    logic pilot_increment_2_clk;
+
+    clock_gate u_pilot_increment_1_clock_gate (
+        .clk      (clk),
+        .enable   (write_pilot_1),
+        .test_mode(scan_en),
+        .gated_clk(pilot_increment_1_clk)
+    );
+
+    clock_gate u_pilot_increment_2_clock_gate (
+        .clk      (clk),
+        .enable   (write_pilot_2),
+        .test_mode(scan_en),
+        .gated_clk(pilot_increment_2_clk)
+    );
+
+    always_ff @(posedge pilot_increment_1_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_increment_1 <= 16'd0;
-        end else if (write_pilot_1) begin
+        end else begin
             pilot_increment_1 <= request_data;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pilot_increment_2_clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_increment_2 <= 16'd0;
-        end else if (write_pilot_2) begin
+        end else begin
             pilot_increment_2 <= request_data;
         end
     end
 
     // equalizer coefficients, tap k at bits 10k+9:10k
+    // One gate serves all taps of a channel, so each tap keeps its own load
+    // condition.
     logic [9:0] a_taps [N_TAPS];
     logic [9:0] b_taps [N_TAPS];
+    logic       write_a_coefficients;
+    logic       write_b_coefficients;
+    logic       a_coefficients_clk;
+    logic       b_coefficients_clk;
+
+    assign write_a_coefficients = write_request & (request_address[6:4] == A_COEFFICIENTS);
+    assign write_b_coefficients = write_request & (request_address[6:4] == B_COEFFICIENTS);
+
+    clock_gate u_a_coefficients_clock_gate (
+        .clk      (clk),
+        .enable   (write_a_coefficients),
+        .test_mode(scan_en),
+        .gated_clk(a_coefficients_clk)
+    );
+
+    clock_gate u_b_coefficients_clock_gate (
+        .clk      (clk),
+        .enable   (write_b_coefficients),
+        .test_mode(scan_en),
+        .gated_clk(b_coefficients_clk)
+    );
 
     for (genvar k = 0; k < N_TAPS; k++) begin : g_tap
         localparam logic [3:0] TAP = 4'(k);
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge a_coefficients_clk or negedge rst_n) begin
             if (!rst_n) begin
                 a_taps[k] <= 10'd0;
-            end else if (write_request && request_address == {A_COEFFICIENTS, TAP}) begin
+            end else if (write_a_coefficients && request_address[3:0] == TAP) begin
                 a_taps[k] <= request_data[9:0];
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge b_coefficients_clk or negedge rst_n) begin
             if (!rst_n) begin
                 b_taps[k] <= 10'd0;
-            end else if (write_request && request_address == {B_COEFFICIENTS, TAP}) begin
+            end else if (write_b_coefficients && request_address[3:0] == TAP) begin
                 b_taps[k] <= request_data[9:0];
             end
         end
@@ -327,10 +404,19 @@ module register_file #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic read_data_clk;
+
+    clock_gate u_read_data_clock_gate (
+        .clk      (clk),
+        .enable   (read_request),
+        .test_mode(scan_en),
+        .gated_clk(read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 16'd0;
-        end else if (read_request) begin
+        end else begin
             read_data <= read_value;
         end
     end

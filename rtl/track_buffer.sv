@@ -98,31 +98,66 @@ module track_buffer (
     assign halves_free = ~writer_owned & (streamer_holds == 2'b00);
 
     // block marks
+    // Each half has one gate, open on any event of that half, and every mark
+    // keeps its own load condition, so a mark holds while a neighbour loads.
+    // The gates open on every head switch rather than on the take of their
+    // half alone, which keeps the streamer's release out of the enables.
     logic [63:0] marks [2];
     logic        mark_write;
+    logic        half_0_marks_enable;
+    logic        half_1_marks_enable;
+    logic        half_0_marks_clk;
+    logic        half_1_marks_clk;
 
     assign mark_write = writer_owned & (block_open | block_close);
+    assign half_0_marks_enable = bist_finish | writer_switch | (mark_write & ~writer_half);
+    assign half_1_marks_enable = bist_finish | writer_switch | (mark_write & writer_half);
 
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
+    clock_gate u_half_0_marks_clock_gate (
+        .clk      (core_clk),
+        .enable   (half_0_marks_enable),
+        .test_mode(scan_en),
+        .gated_clk(half_0_marks_clk)
+    );
+
+    clock_gate u_half_1_marks_clock_gate (
+        .clk      (core_clk),
+        .enable   (half_1_marks_enable),
+        .test_mode(scan_en),
+        .gated_clk(half_1_marks_clk)
+    );
+
+    always_ff @(posedge half_0_marks_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             marks[0] <= 64'd0;
+        end else if (bist_finish) begin
+            marks[0] <= 64'd0;
+        end else if (switch_taken && target_free && !target_half) begin
+            marks[0] <= 64'd0;
+        end else if (mark_write && !writer_half) begin
+            marks[0][block_address] <= ~block_open;
+        end
+    end
+
+    always_ff @(posedge half_1_marks_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             marks[1] <= 64'd0;
-        end else begin
-            for (int half = 0; half < 2; half++) begin
-                if (bist_finish) begin
-                    marks[half] <= 64'd0;
-                end else if (switch_taken && target_free && (target_half == half[0])) begin
-                    marks[half] <= 64'd0;
-                end else if (mark_write && (writer_half == half[0])) begin
-                    marks[half][block_address] <= ~block_open;
-                end
-            end
+        end else if (bist_finish) begin
+            marks[1] <= 64'd0;
+        end else if (switch_taken && target_free && target_half) begin
+            marks[1] <= 64'd0;
+        end else if (mark_write && writer_half) begin
+            marks[1][block_address] <= ~block_open;
         end
     end
 
     assign block_present = marks[stream_half][stream_block];
 
     // self-test broadcast
+    // bist_enable_q leads the wrappers' A_BIST_EN stages and stays ungated.
+    // The gate of the other stages relies on the controller, whose outputs are
+    // all zero outside a test except the checker flag, which clears a few
+    // cycles after the enable falls; its own stage keeps the gate open until then.
     logic       bist_enable_q;
     logic       bist_write_q;
     logic       bist_read_q;
@@ -130,10 +165,28 @@ module track_buffer (
     logic       bist_invert_q;
     logic       bist_checker_q;
     logic       bist_clear_q;
+    logic       self_test_enable;
+    logic       self_test_clk;
+
+    assign self_test_enable = bist_enable | bist_enable_q | bist_checker_q;
+
+    clock_gate u_self_test_clock_gate (
+        .clk      (core_clk),
+        .enable   (self_test_enable),
+        .test_mode(scan_en),
+        .gated_clk(self_test_clk)
+    );
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             bist_enable_q <= 1'b0;
+        end else begin
+            bist_enable_q <= bist_enable;
+        end
+    end
+
+    always_ff @(posedge self_test_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
             bist_write_q <= 1'b0;
             bist_read_q <= 1'b0;
             bist_address_q <= 8'h00;
@@ -141,7 +194,6 @@ module track_buffer (
             bist_checker_q <= 1'b0;
             bist_clear_q <= 1'b0;
         end else begin
-            bist_enable_q <= bist_enable;
             bist_write_q <= bist_write;
             bist_read_q <= bist_read;
             bist_address_q <= bist_address;

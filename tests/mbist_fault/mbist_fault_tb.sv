@@ -95,6 +95,7 @@ module mbist_fault_tb;
         .bist_clk    (bist_clk),
         .rst_n       (rst_n),
         .test_mode   (1'b0),
+        .scan_en     (1'b0),
         .request     (1'b0),
         .write       (1'b0),
         .address     (8'h00),

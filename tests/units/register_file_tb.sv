@@ -8,6 +8,7 @@ module register_file_tb #(
 
     logic                 clk = 1'b0;
     logic                 rst_n;
+    logic                 scan_en = 1'b0;
     logic                 request_toggle;
     logic                 request_write;
     logic [6:0]           request_address;
@@ -233,7 +234,7 @@ module register_file_tb #(
         end
         expect_register(7'h00, 16'h5752, "ID written");
         expect_register(7'h01, 16'h000F, "CONTROL written");
-        expect_register(7'h03, 16'h1F00, "IRQ_ENABLE written");
+        expect_register(7'h03, 16'h7F00, "IRQ_ENABLE written");
         expect_register(7'h0C, 16'hFFFF, "PILOT_INC_1 written");
         for (int address = 0; address < 128; address++) begin
             if (!(address inside {[0:10], [12:18]})
@@ -275,6 +276,17 @@ module register_file_tb #(
             fail("pilot increment outputs");
         end
 
+        // writes to reserved tap addresses open the gate and change no tap
+        for (int k = N_TAPS; k < 16; k++) begin
+            write_register(7'h20 + 7'(k), 16'hFFFF);
+            write_register(7'h30 + 7'(k), 16'hFFFF);
+        end
+        for (int k = 0; k < N_TAPS; k++) begin
+            if (a_coefficients[10*k +: 10] !== a_model[k] || b_coefficients[10*k +: 10] !== b_model[k]) begin
+                fail($sformatf("coefficient bus tap %0d after reserved writes", k));
+            end
+        end
+
         // frame results and live status
         frame_a_difference = 16'h8001;
         frame_a_sum = 16'h7FFE;
@@ -292,20 +304,32 @@ module register_file_tb #(
         expect_register(7'h12, 16'h0002, "PILOT_FLAGS");
         a_idle = 1'b0;
         bist_done = 1'b1;
-        expect_register(7'h02, 16'h0016, "STATUS live");
+        expect_register(7'h02, 16'h2016, "STATUS live");
         b_idle = 1'b0;
         streamer_idle = 1'b0;
         bist_busy = 1'b1;
         bist_done = 1'b0;
         bist_fail = 1'b1;
         bist_result = 10'h2A5;
-        expect_register(7'h02, 16'h0028, "STATUS live");
+        expect_register(7'h02, 16'h2028, "STATUS live");
         expect_register(7'h04, 16'h02A5, "BIST_RESULT");
         a_idle = 1'b1;
         b_idle = 1'b1;
         streamer_idle = 1'b1;
         bist_busy = 1'b0;
         bist_fail = 1'b0;
+
+        // a frame start while PILOT_FRAME is set is a missed frame
+        write_register(7'h02, 16'h2000);
+        expect_register(7'h02, 16'h0007, "PILOT_FRAME cleared");
+        pulse(frame_start);
+        pulse(frame_start);
+        expect_register(7'h02, 16'h6007, "PILOT_MISSED");
+        write_register(7'h02, 16'h4000);
+        timed_write(7'h02, 16'h2000, frame_start, 0);
+        expect_register(7'h02, 16'h6007, "frame start at the clear of PILOT_FRAME");
+        write_register(7'h02, 16'h6000);
+        expect_register(7'h02, 16'h0007, "pilot bits cleared");
 
         // read data is held until the next request
         expect_register(7'h05, 16'h0000, "A_BLOCKS_GOOD");
@@ -314,6 +338,10 @@ module register_file_tb #(
             fail("read data changed without a request");
         end
         expect_register(7'h05, 16'h0005, "A_BLOCKS_GOOD after a write");
+        write_register(7'h03, 16'h0000);
+        if (read_data !== 16'h0005) begin
+            fail("read data changed by a write");
+        end
 
         // counters count, wrap and clear with their channel's soft reset
         pulse(a_block_bad, 3);
@@ -339,6 +367,17 @@ module register_file_tb #(
         expect_register(7'h08, 16'd0, "B_BLOCKS_GOOD in soft reset");
         expect_register(7'h09, 16'd0, "B_BLOCKS_BAD in soft reset");
         expect_register(7'h0A, 16'd0, "B_VIOLATIONS in soft reset");
+        write_register(7'h01, 16'h0000);
+
+        // a soft reset clears the counters with no event beside it
+        pulse(a_block_bad, 2);
+        pulse(b_code_violation, 3);
+        expect_register(7'h06, 16'd2, "A_BLOCKS_BAD before soft reset");
+        expect_register(7'h0A, 16'd3, "B_VIOLATIONS before soft reset");
+        write_register(7'h01, 16'h000C);
+        expect_register(7'h05, 16'd0, "A_BLOCKS_GOOD in an idle soft reset");
+        expect_register(7'h06, 16'd0, "A_BLOCKS_BAD in an idle soft reset");
+        expect_register(7'h0A, 16'd0, "B_VIOLATIONS in an idle soft reset");
         write_register(7'h01, 16'h0000);
         for (int k = 0; k < N_TAPS; k++) begin
             expect_register(7'h20 + 7'(k), tap_value(a_model[k]), "A coefficient after soft reset");
@@ -411,6 +450,22 @@ module register_file_tb #(
             fail("irq missing for ENABLE_REFUSED");
         end
         write_register(7'h02, 16'h1F00);
+        write_register(7'h03, 16'h2000);
+        pulse(frame_start);
+        repeat (2) @(posedge clk);
+        if (irq !== 1'b1) begin
+            fail("irq missing for PILOT_FRAME");
+        end
+        write_register(7'h03, 16'h4000);
+        if (irq !== 1'b0) begin
+            fail("irq for PILOT_FRAME without its enable");
+        end
+        pulse(frame_start);
+        repeat (2) @(posedge clk);
+        if (irq !== 1'b1) begin
+            fail("irq missing for PILOT_MISSED");
+        end
+        write_register(7'h02, 16'h6000);
         write_register(7'h03, 16'h0000);
 
         // a new event in the cycle of the clear is kept, one cycle earlier is cleared
@@ -472,6 +527,28 @@ module register_file_tb #(
         expect_register(7'h01, 16'h0003, "enables after the test");
         write_register(7'h01, 16'h0000);
         start_test(16'h0100, 1'b1, "start after the test");
+
+        // events open the control gate but load neither CONTROL nor IRQ_ENABLE
+        write_register(7'h01, 16'h0003);
+        write_register(7'h03, 16'h2100);
+        pulse(a_overflow);
+        pulse(frame_start);
+        pulse(bist_finished);
+        expect_register(7'h01, 16'h0003, "CONTROL across sticky events");
+        expect_register(7'h03, 16'h2100, "IRQ_ENABLE across sticky events");
+        write_register(7'h01, 16'h0000);
+        write_register(7'h03, 16'h0000);
+        write_register(7'h02, 16'h7F00);
+        expect_register(7'h02, 16'h0007, "sticky cleared at the end");
+
+        // registers written whole hold through all later traffic
+        expect_register(7'h0C, 16'h1234, "PILOT_INC_1 at the end");
+        expect_register(7'h0D, 16'hFEDC, "PILOT_INC_2 at the end");
+        for (int k = 0; k < N_TAPS; k++) begin
+            if (a_coefficients[10*k +: 10] !== a_model[k] || b_coefficients[10*k +: 10] !== b_model[k]) begin
+                fail($sformatf("coefficient bus tap %0d at the end", k));
+            end
+        end
 
         if (errors == 0) begin
             $display("register_file_tb N_TAPS=%0d", N_TAPS);

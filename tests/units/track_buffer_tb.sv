@@ -3,9 +3,10 @@
 module track_buffer_tb;
 
     logic core_clk = 1'b0;
-    logic core_rst_n = 1'b0;
+    logic core_rst_n = 1'b1;
     logic bist_clk;
     logic test_mode = 1'b0;
+    logic scan_en = 1'b0;
 
     always #3.6365 core_clk = ~core_clk;
     assign bist_clk = core_clk;
@@ -258,6 +259,7 @@ module track_buffer_tb;
 
     initial begin
         int start_handovers;
+        int kept_handovers;
         int start_overflows;
         int fail_cycle;
         logic [31:0] kept_word;
@@ -278,6 +280,9 @@ module track_buffer_tb;
             aux_pending[stage] = 1'b0;
         end
 
+        // reset needs an edge: the gated flops see no clock while it is low
+        #1;
+        core_rst_n = 1'b0;
         cycles(3);
         core_rst_n = 1'b1;
         cycles(2);
@@ -304,6 +309,13 @@ module track_buffer_tb;
         end
         close_block(1'b0, 10, 8'h5a);
         cycle();
+
+        // a block that fails beside one that completes stays missing
+        open_block(1'b0, 5);
+        open_block(1'b0, 4);
+        close_block(1'b0, 4, 8'h44);
+        cycle();
+        check_marks(1'b0, "failed block beside a whole one");
 
         // second switch hands half 0 over and takes half 1
         switch_writer();
@@ -383,6 +395,16 @@ module track_buffer_tb;
         check(writer_owned === 1'b0, "writer release drops the half");
         release_stream(1'b0);
         check(halves_free === 1'b1, "both halves free after both releases");
+
+        // a switch in the cycle of a release takes nothing and clears no mark
+        kept_handovers = handovers;
+        cycle();
+        writer_switch = 1'b1;
+        writer_release = 1'b1;
+        cycles(2);
+        check(writer_owned === 1'b0 && handovers == kept_handovers, "switch with a release takes no half");
+        check_marks(1'b0, "switch with a release");
+        check_marks(1'b1, "switch with a release");
 
         // the next target follows the last handover, not the released half
         switch_writer();
@@ -527,6 +549,23 @@ module track_buffer_tb;
         bist_clear = 1'b1;
         bist_enable = 1'b0;
         cycles(6);
+
+        // the controller's end: the checker flag falls after the enable
+        cycle();
+        bist_enable = 1'b1;
+        bist_clear = 1'b1;
+        bist_checker = 1'b1;
+        bist_address = 8'd0;
+        bist_invert = 1'b0;
+        cycles(6);
+        bist_enable = 1'b0;
+        cycles(4);
+        bist_finish = 1'b1;
+        cycle();
+        bist_checker = 1'b0;
+        cycles(3);
+        check({dut.bist_write_q, dut.bist_read_q, dut.bist_address_q, dut.bist_invert_q, dut.bist_checker_q,
+               dut.bist_clear_q, dut.bist_enable_q} === 14'd0, "self-test stages at zero after the test");
 
         check(data_checked > 1000 && aux_checked > 100, $sformatf("%0d words and %0d table entries read back", data_checked, aux_checked));
 

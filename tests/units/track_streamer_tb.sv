@@ -62,6 +62,7 @@ module track_streamer_tb;
             .core_rst_n     (core_rst_n),
             .bist_clk       (core_clk),
             .test_mode      (1'b0),
+            .scan_en        (1'b0),
             .writer_switch  (writer_switch[head]),
             .writer_release (1'b0),
             .writer_owned   (writer_owned[head]),
