@@ -48,7 +48,7 @@ foreach inst $macros {
     if {[llength $sinks] == 0} {
         error "cts: no clock sinks in $wrapper"
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $wrapper_root_buffer] $wrapper.clock_root]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $wrapper_root_buffer] $wrapper.clock_root_buffer]
     $buffer setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $sinks]}]] \
         [ord::microns_to_dbu [expr {$sum_y / [llength $sinks]}]]
     $buffer setPlacementStatus PLACED

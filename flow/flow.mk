@@ -76,14 +76,16 @@ check-floorplan-fails: $(FLOW_BUILD)/place/weaverbird.def
 
 # clock trees, routing, and the sealed and filled layout
 $(eval $(call flow_stage,cts,$(FLOW_BUILD)/place/weaverbird.odb $(FLOW_SDC) flow/cts.tcl $(flow_common)))
-$(eval $(call flow_stage,route,$(FLOW_BUILD)/cts/weaverbird.odb flow/route.tcl $(flow_common)))
+$(eval $(call flow_stage,test_hold,$(FLOW_BUILD)/cts/weaverbird.odb $(wildcard constraints/*.sdc) flow/test_hold.tcl $(flow_common)))
+$(eval $(call flow_stage,route,$(FLOW_BUILD)/test_hold/weaverbird.odb flow/route.tcl $(flow_common)))
 $(eval $(call flow_stage,final,$(FLOW_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
 
 $(FLOW_BUILD)/cts/weaverbird.def: $(FLOW_BUILD)/cts/weaverbird.odb
 $(FLOW_BUILD)/final/weaverbird.def $(FLOW_BUILD)/final/weaverbird.gds: $(FLOW_BUILD)/final/weaverbird.odb
 
-.PHONY: cts route final clock-offset clock-offset-fails picture-routed
+.PHONY: cts test_hold route final clock-offset clock-offset-fails picture-routed
 cts: $(FLOW_BUILD)/cts/weaverbird.odb
+test_hold: $(FLOW_BUILD)/test_hold/weaverbird.odb
 route: $(FLOW_BUILD)/route/weaverbird.odb
 final: $(FLOW_BUILD)/final/weaverbird.odb
 

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_corners
-read_db $build_dir/cts/$design.odb
+read_db $build_dir/test_hold/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl

@@ -141,6 +141,7 @@ set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_
 
 # repair
 set setup_margin 0.05
+set test_sdc constraints/shift.sdc
 set hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1
 
