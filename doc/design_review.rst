@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 the cases below were worked through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
-it. Rows D1 to D10 come from the first review of the plan and rows R1 to R4
-from a second one. Bench runs are named by their ``+test`` plusarg.
+it. Rows D1 to D10 come from the first review of the plan, rows R1 to R4
+from a second one, and rows P1 to P3 from the review of release 2.0's power
+changes. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +145,37 @@ from a second one. Bench runs are named by their ``+test`` plusarg.
      - While the self-test runs, a write that sets an enable is refused for
        those bits and sets ENABLE_REFUSED.
      - bench run ``bist``: enable written during the test
+   * - P1
+     - Marks 0 to 7 of a half share a clock gate with their hold multiplexer
+       removed. Block 5 fails its check and its mark stays clear, block 4
+       completes and the gate opens, and all eight marks load one value, so
+       block 5 goes out as present with an older track's payload.
+     - high
+     - The enable multiplexer is removed only where every flop under a gate
+       loads on exactly the gate's enable. Marks, sticky bits and counters
+       keep their own hold logic, and their gate opens on any event of the
+       group.
+     - bench run ``parity`` on the RTL and the routed netlist; unit bench
+       ``track_buffer_marks_tb``, with one rejected block in each group of
+       eight marks over six tracks, and its planted hazard
+       (``make units-fails``)
+   * - P2
+     - The macro enable flops sit under a request gate. After the last read
+       of a track the gate stays shut, A_MEN and A_REN stay high, and the
+       macro repeats the access on every edge (a write would rewrite its
+       word). At a self-test start A_MEN is still high when A_BIST_EN rises.
+     - medium
+     - The enable flops of both macro ports and the A_BIST_EN stages stay on
+       the wrapper's ungated clock. Only address, data and read data
+       registers are gated.
+     - unit bench ``sram_wrapper_tb`` for both wrapper widths (one macro
+       access per request, A_MEN and A_BIST_MEN low beside every A_BIST_EN
+       change) and its planted hazard; the power check's macro figure
+   * - P3
+     - The removed enable multiplexers lower the logic cell count while the
+       planned size is already at 14 taps, the top of its range.
+     - low
+     - The planned size stands as corrected at release 1.0. The fall is
+       recorded with its reason in the sizing record, and the design is not
+       padded.
+     - sign-off size check; sizing record, section "Release 2.0"
