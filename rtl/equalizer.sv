@@ -146,8 +146,16 @@ module equalizer #(
     logic       sample_valid;
     logic       sample_gate;
     logic       sample_marker;
+    logic       delay_line_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_delay_line_clock_gate (
+        .clk      (clk),
+        .enable   (clear | in_valid),
+        .test_mode(scan_en),
+        .gated_clk(delay_line_clk)
+    );
+
+    always_ff @(posedge delay_line_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int k = 0; k < N_TAPS; k++) begin
                 taps[k] <= 6'd0;
@@ -156,7 +164,7 @@ module equalizer #(
             for (int k = 0; k < N_TAPS; k++) begin
                 taps[k] <= 6'd0;
             end
-        end else if (in_valid) begin
+        end else begin
             taps[0] <= in_sample;
             for (int k = 1; k < N_TAPS; k++) begin
                 taps[k] <= taps[k-1];

@@ -42,17 +42,32 @@ module pilot_demodulator (
     logic [11:0] sample_count;
     logic [11:0] position;
     logic        group_start;
+    logic        group_end;
     logic        dump;
 
+    // group_end holds sample_count[3:0] == 15 as a register, so that the
+    // dump, which opens three clock gates, is one gate level from flops
     assign position = in_marker ? 12'd0 : sample_count;
     assign group_start = (position[3:0] == 4'd0);
-    assign dump = in_valid & (position[3:0] == 4'd15);
+    assign dump = in_valid & ~in_marker & group_end;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // sample count and group sum load on every sample
+    logic decimator_clk;
+
+    clock_gate u_decimator_clock_gate (
+        .clk      (clk),
+        .enable   (in_valid),
+        .test_mode(scan_en),
+        .gated_clk(decimator_clk)
+    );
+
+    always_ff @(posedge decimator_clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_count <= 12'd0;
-        end else if (in_valid) begin
+            group_end <= 1'b0;
+        end else begin
             sample_count <= position + 12'd1;
+            group_end <= (position[3:0] == 4'd14);
         end
     end
 
@@ -79,10 +94,10 @@ module pilot_demodulator (
 
     assign group_total = (group_start ? 10'sd0 : group_sum) + {{4{in_sample[5]}}, in_sample};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge decimator_clk or negedge rst_n) begin
         if (!rst_n) begin
             group_sum <= 10'sd0;
-        end else if (in_valid) begin
+        end else begin
             group_sum <= group_total;
         end
     end
@@ -91,14 +106,22 @@ module pilot_demodulator (
     logic first_group;
     logic last_group;
     logic window_valid;
+    logic group_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_group_clock_gate (
+        .clk      (clk),
+        .enable   (dump),
+        .test_mode(scan_en),
+        .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk or negedge rst_n) begin
         if (!rst_n) begin
             decimated <= 10'sd0;
             first_group <= 1'b0;
             last_group <= 1'b0;
             window_valid <= 1'b0;
-        end else if (dump) begin
+        end else begin
             decimated <= group_total;
             first_group <= (position[11:4] == 8'd0);
             last_group <= (position[11:4] == 8'd255);
@@ -108,14 +131,72 @@ module pilot_demodulator (
 
     // group schedule, step 0 being the dump cycle
     logic [8:1] step;
+    logic       schedule_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_schedule_clock_gate (
+        .clk      (clk),
+        .enable   (dump | (step != 8'd0)),
+        .test_mode(scan_en),
+        .gated_clk(schedule_clk)
+    );
+
+    always_ff @(posedge schedule_clk or negedge rst_n) begin
         if (!rst_n) begin
             step <= 8'd0;
         end else begin
             step <= {step[7:1], dump};
         end
     end
+
+    // banks that load in a single step
+    logic step_1_clk;
+    logic step_2_clk;
+    logic step_3_clk;
+    logic step_4_clk;
+    logic step_5_clk;
+    logic step_7_clk;
+
+    clock_gate u_step_1_clock_gate (
+        .clk      (clk),
+        .enable   (step[1]),
+        .test_mode(scan_en),
+        .gated_clk(step_1_clk)
+    );
+
+    clock_gate u_step_2_clock_gate (
+        .clk      (clk),
+        .enable   (step[2]),
+        .test_mode(scan_en),
+        .gated_clk(step_2_clk)
+    );
+
+    clock_gate u_step_3_clock_gate (
+        .clk      (clk),
+        .enable   (step[3]),
+        .test_mode(scan_en),
+        .gated_clk(step_3_clk)
+    );
+
+    clock_gate u_step_4_clock_gate (
+        .clk      (clk),
+        .enable   (step[4]),
+        .test_mode(scan_en),
+        .gated_clk(step_4_clk)
+    );
+
+    clock_gate u_step_5_clock_gate (
+        .clk      (clk),
+        .enable   (step[5]),
+        .test_mode(scan_en),
+        .gated_clk(step_5_clk)
+    );
+
+    clock_gate u_step_7_clock_gate (
+        .clk      (clk),
+        .enable   (step[7]),
+        .test_mode(scan_en),
+        .gated_clk(step_7_clk)
+    );
 
     // tone phases
     logic [15:0] phase_1;
@@ -130,17 +211,19 @@ module pilot_demodulator (
     assign phase_1_used = lookup_first ? 16'd0 : phase_1;
     assign phase_2_used = first_group ? 16'd0 : phase_2;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge step_1_clk or negedge rst_n) begin
         if (!rst_n) begin
             phase_1 <= 16'd0;
+        end else begin
+            phase_1 <= phase_1_used + increment_1;
+        end
+    end
+
+    always_ff @(posedge step_3_clk or negedge rst_n) begin
+        if (!rst_n) begin
             phase_2 <= 16'd0;
         end else begin
-            if (step[1]) begin
-                phase_1 <= phase_1_used + increment_1;
-            end
-            if (step[3]) begin
-                phase_2 <= phase_2_used + increment_2;
-            end
+            phase_2 <= phase_2_used + increment_2;
         end
     end
 
@@ -164,7 +247,18 @@ module pilot_demodulator (
 
     assign table_index = lookup_index[4] ? (5'd16 - {1'b0, lookup_index[3:0]}) : {1'b0, lookup_index[3:0]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The lookup and the product are read only in steps 1 to 5, so their
+    // registers load from the dump cycle to step 4 and hold otherwise.
+    logic multiplier_clk;
+
+    clock_gate u_multiplier_clock_gate (
+        .clk      (clk),
+        .enable   (dump | (step[4:1] != 4'd0)),
+        .test_mode(scan_en),
+        .gated_clk(multiplier_clk)
+    );
+
+    always_ff @(posedge multiplier_clk or negedge rst_n) begin
         if (!rst_n) begin
             coefficient <= 7'd0;
             coefficient_negative <= 1'b0;
@@ -178,7 +272,7 @@ module pilot_demodulator (
     logic signed [16:0] product;
     logic               product_negative;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge multiplier_clk or negedge rst_n) begin
         if (!rst_n) begin
             product <= 17'sd0;
             product_negative <= 1'b0;
@@ -214,39 +308,57 @@ module pilot_demodulator (
     assign product_wide = {{8{product[16]}}, product};
     assign accumulator_total = product_negative ? (accumulator_base - product_wide) : (accumulator_base + product_wide);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge step_2_clk or negedge rst_n) begin
         if (!rst_n) begin
             in_phase_1 <= 25'sd0;
-            quadrature_1 <= 25'sd0;
-            in_phase_2 <= 25'sd0;
-            quadrature_2 <= 25'sd0;
         end else begin
-            if (step[2]) begin
-                in_phase_1 <= accumulator_total;
-            end
-            if (step[3]) begin
-                quadrature_1 <= accumulator_total;
-            end
-            if (step[4]) begin
-                in_phase_2 <= accumulator_total;
-            end
-            if (step[5]) begin
-                quadrature_2 <= accumulator_total;
-            end
+            in_phase_1 <= accumulator_total;
         end
     end
 
-    // magnitudes, of tone 2 in step 6 and of tone 1 in every other cycle
+    always_ff @(posedge step_3_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quadrature_1 <= 25'sd0;
+        end else begin
+            quadrature_1 <= accumulator_total;
+        end
+    end
+
+    always_ff @(posedge step_4_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_phase_2 <= 25'sd0;
+        end else begin
+            in_phase_2 <= accumulator_total;
+        end
+    end
+
+    always_ff @(posedge step_5_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quadrature_2 <= 25'sd0;
+        end else begin
+            quadrature_2 <= accumulator_total;
+        end
+    end
+
+    // magnitudes, of tone 1 in step 4 and of tone 2 in step 6
     // 24 bits hold them, because 256 groups of |d C| <= 512 * 127 stay below 2^24
     logic signed [24:0] magnitude_source_i;
     logic signed [24:0] magnitude_source_q;
     logic        [23:0] magnitude_i;
     logic        [23:0] magnitude_q;
+    logic               magnitude_clk;
 
     assign magnitude_source_i = step[6] ? in_phase_2 : in_phase_1;
     assign magnitude_source_q = step[6] ? quadrature_2 : quadrature_1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_magnitude_clock_gate (
+        .clk      (clk),
+        .enable   (step[4] | step[6]),
+        .test_mode(scan_en),
+        .gated_clk(magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk or negedge rst_n) begin
         if (!rst_n) begin
             magnitude_i <= 24'd0;
             magnitude_q <= 24'd0;
@@ -268,14 +380,18 @@ module pilot_demodulator (
     assign smaller = (magnitude_i >= magnitude_q) ? magnitude_q : magnitude_i;
     assign amplitude = {1'b0, larger} + {2'b00, smaller[23:1]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge step_5_clk or negedge rst_n) begin
         if (!rst_n) begin
             amplitude_1 <= 25'd0;
+        end else begin
+            amplitude_1 <= amplitude;
+        end
+    end
+
+    always_ff @(posedge step_7_clk or negedge rst_n) begin
+        if (!rst_n) begin
             amplitude_2 <= 25'd0;
         end else begin
-            if (step[5]) begin
-                amplitude_1 <= amplitude;
-            end
             amplitude_2 <= amplitude;
         end
     end
@@ -301,19 +417,35 @@ module pilot_demodulator (
 
     assign sum_next = (amplitude_sum[25:24] == 2'b00) ? amplitude_sum[23:8] : 16'hffff;
 
+    logic result_load;
+    logic result_clk;
+
+    assign result_load = step[8] & last_group;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             result_ready <= 1'b0;
+        end else begin
+            result_ready <= result_load;
+        end
+    end
+
+    clock_gate u_result_clock_gate (
+        .clk      (clk),
+        .enable   (result_load),
+        .test_mode(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+        if (!rst_n) begin
             result_valid <= 1'b0;
             difference <= 16'd0;
             sum <= 16'd0;
         end else begin
-            result_ready <= step[8] & last_group;
-            if (step[8] & last_group) begin
-                result_valid <= window_valid;
-                difference <= difference_next;
-                sum <= sum_next;
-            end
+            result_valid <= window_valid;
+            difference <= difference_next;
+            sum <= sum_next;
         end
     end
 

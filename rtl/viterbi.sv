@@ -44,8 +44,16 @@ module viterbi (
     logic       metric_valid;
     logic       metric_gate;
     logic       metric_marker;
+    logic       metric_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_metric_clock_gate (
+        .clk      (clk),
+        .enable   (in_valid),
+        .test_mode(scan_en),
+        .gated_clk(metric_clk)
+    );
+
+    always_ff @(posedge metric_clk or negedge rst_n) begin
         if (!rst_n) begin
             parity <= 1'b0;
             plus_low <= '0;
@@ -54,7 +62,7 @@ module viterbi (
             minus_one_high <= '0;
             plus_two_high <= '0;
             minus_two_high <= '0;
-        end else if (in_valid) begin
+        end else begin
             parity <= in_sample[0];
             plus_low <= plus_one[3:1];
             minus_low <= minus_one[3:1];
@@ -78,17 +86,34 @@ module viterbi (
     // gate and marker, 31 samples late
     logic [DEPTH-2:0] gate_history;
     logic [DEPTH-2:0] marker_history;
+    logic             history_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_history_clock_gate (
+        .clk      (clk),
+        .enable   (clear | in_valid),
+        .test_mode(scan_en),
+        .gated_clk(history_clk)
+    );
+
+    always_ff @(posedge history_clk or negedge rst_n) begin
         if (!rst_n) begin
             gate_history <= '0;
             marker_history <= '0;
+        end else if (clear) begin
+            gate_history <= '0;
+            marker_history <= '0;
+        end else begin
+            gate_history <= {gate_history[DEPTH-3:0], in_gate};
+            marker_history <= {marker_history[DEPTH-3:0], in_marker};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             metric_valid <= 1'b0;
             metric_gate <= 1'b0;
             metric_marker <= 1'b0;
         end else if (clear) begin
-            gate_history <= '0;
-            marker_history <= '0;
             metric_valid <= 1'b0;
             metric_gate <= 1'b0;
             metric_marker <= 1'b0;
@@ -96,10 +121,6 @@ module viterbi (
             metric_valid <= in_valid;
             metric_gate <= in_valid & gate_history[DEPTH-2];
             metric_marker <= in_valid & marker_history[DEPTH-2];
-            if (in_valid) begin
-                gate_history <= {gate_history[DEPTH-3:0], in_gate};
-                marker_history <= {marker_history[DEPTH-3:0], in_marker};
-            end
         end
     end
 
@@ -125,6 +146,14 @@ module viterbi (
 
     // add, compare, select
     logic [METRIC_BITS-1:0] path_metric [STATES];
+    logic                   path_clk;
+
+    clock_gate u_path_clock_gate (
+        .clk      (clk),
+        .enable   (clear | metric_valid),
+        .test_mode(scan_en),
+        .gated_clk(path_clk)
+    );
 
     for (genvar state = 0; state < STATES; state++) begin : g_state
         localparam int B0 = (state >> 2) & 1;
@@ -167,22 +196,22 @@ module viterbi (
         assign difference = candidate_one - candidate_zero;
         assign decision = difference[METRIC_BITS-1];
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge path_clk or negedge rst_n) begin
             if (!rst_n) begin
                 path_metric[state] <= '0;
             end else if (clear) begin
                 path_metric[state] <= '0;
-            end else if (metric_valid) begin
+            end else begin
                 path_metric[state] <= decision ? candidate_one : candidate_zero;
             end
         end
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge path_clk or negedge rst_n) begin
             if (!rst_n) begin
                 survivor <= '0;
             end else if (clear) begin
                 survivor <= '0;
-            end else if (metric_valid) begin
+            end else begin
                 survivor <= decision ? {g_state[ONE_PREDECESSOR].survivor[OLDEST-1:3], started}
                                      : {g_state[ZERO_PREDECESSOR].survivor[OLDEST-1:3], 1'b0};
             end

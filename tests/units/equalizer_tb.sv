@@ -10,7 +10,8 @@ module equalizer_tb;
     localparam int UNIT_TAPS [UNITS] = '{6, 10, 14};
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
+    logic scan_en = 1'b0;
     logic clear = 1'b0;
     logic in_valid = 1'b0;
     logic [5:0] in_sample = 6'd0;
@@ -35,6 +36,7 @@ module equalizer_tb;
     equalizer #(.N_TAPS(6)) dut_6 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .clear       (clear),
         .in_valid    (in_valid),
         .in_sample   (in_sample),
@@ -50,6 +52,7 @@ module equalizer_tb;
     equalizer dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .clear       (clear),
         .in_valid    (in_valid),
         .in_sample   (in_sample),
@@ -65,6 +68,7 @@ module equalizer_tb;
     equalizer #(.N_TAPS(14)) dut_14 (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .clear       (clear),
         .in_valid    (in_valid),
         .in_sample   (in_sample),
@@ -394,6 +398,17 @@ module equalizer_tb;
             in_valid = 1'b0;
         end
 
+        // a clear alone must open the delay line's gate after a long pause
+        repeat (5) begin
+            drive($urandom_range(40, 10));
+            idle($urandom_range(60, 20));
+            @(negedge clk);
+            clear = 1'b1;
+            @(negedge clk);
+            clear = 1'b0;
+            idle($urandom_range(60, 20));
+        end
+
         // every cycle valid
         valid_percent = 100;
         load_set(4);
@@ -425,6 +440,13 @@ module equalizer_tb;
             $fatal(1, "equalizer bench failed");
         end
         $finish;
+    end
+
+    // Reset falls just after time 0, because the flops behind a closed clock
+    // gate take it from the falling edge alone.
+    initial begin
+        #1ps;
+        rst_n = 1'b0;
     end
 
     initial begin

@@ -13,6 +13,7 @@ module pilot_demodulator_tb;
 
     logic        clk = 1'b0;
     logic        rst_n = 1'b1;
+    logic        scan_en = 1'b0;
     logic        in_valid = 1'b0;
     logic [5:0]  in_sample = 6'd0;
     logic        in_gate = 1'b0;
@@ -28,6 +29,7 @@ module pilot_demodulator_tb;
     pilot_demodulator dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (scan_en),
         .in_valid    (in_valid),
         .in_sample   (in_sample),
         .in_gate     (in_gate),
@@ -153,6 +155,24 @@ module pilot_demodulator_tb;
                 end
             end
         end
+    end
+
+    // The result registers have no hold logic of their own, so a gate that
+    // opens outside the result cycle shows as a change between results.
+    logic        held_valid;
+    logic [15:0] held_difference;
+    logic [15:0] held_sum;
+
+    always @(posedge clk) begin
+        if (rst_n && !result_ready && cycle > 1) begin
+            if ({result_valid, difference, sum} !== {held_valid, held_difference, held_sum}) begin
+                $display("%t result changed to %b %h %h with no result_ready", $realtime, result_valid, difference, sum);
+                error_count++;
+            end
+        end
+        held_valid <= result_valid;
+        held_difference <= difference;
+        held_sum <= sum;
     end
 
     // two pilot tones, recorded data and noise

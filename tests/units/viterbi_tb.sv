@@ -7,7 +7,8 @@ module viterbi_tb;
     localparam int DELAY = 31;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
+    logic scan_en = 1'b0;
     logic clear = 1'b0;
     logic in_valid = 1'b0;
     logic [7:0] in_sample = 8'd0;
@@ -21,6 +22,7 @@ module viterbi_tb;
     viterbi dut (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .clear     (clear),
         .in_valid  (in_valid),
         .in_sample (in_sample),
@@ -361,6 +363,15 @@ module viterbi_tb;
             recorded_bits($urandom_range(80, 20), 7, 1'b1);
         end
 
+        // a clear alone must open the gates of the history and the paths
+        // after a long pause
+        repeat (5) begin
+            repeat ($urandom_range(60, 20)) @(negedge clk);
+            pulse_clear(1'b0);
+            repeat ($urandom_range(60, 20)) @(negedge clk);
+            recorded_bits($urandom_range(80, 40), 7, 1'b1);
+        end
+
         tie_case();
 
         model_vectors();
@@ -387,6 +398,13 @@ module viterbi_tb;
             $fatal(1, "viterbi bench failed");
         end
         $finish;
+    end
+
+    // Reset falls just after time 0, because the flops behind a closed clock
+    // gate take it from the falling edge alone.
+    initial begin
+        #1ps;
+        rst_n = 1'b0;
     end
 
     initial begin
