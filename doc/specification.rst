@@ -368,6 +368,133 @@ asynchronously. Its fall leads the first rising ``spi_clk`` edge by half a
 period and is timed as a recovery check. The request toggle and the held
 command and data take ``rst_n`` alone, released while ``spi_cs_n`` is high.
 
+Clock gating
+------------
+
+Banks of registers that hold their value on most cycles are clocked through
+an integrated clock gate (``sg13g2_slgcp_1``) at the root of a sub-tree of
+their own. A gate's test enable is ``scan_en``, so every flop shifts in test
+mode and the gate's enable logic is exercised in capture. Each gate serves at
+least eight flops. A gated register sees no clock edge unless its gate is
+open, so the enable of every gate includes each synchronous load and clear of
+its bank. Where every flop under a gate loads on exactly the gate's enable,
+the flops have no enable multiplexer. Flops with conditions of their own
+(block marks, sticky bits, counters, coefficient taps) keep their own hold
+logic, and their gate opens on any event of the group. The macro enables of
+both ports (A_MEN, A_WEN, A_REN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN) and the
+two A_BIST_EN stages stay on the ungated clock, because each must return to
+its idle value in the cycle after an access.
+
+The counts below are per instance. The two read channels, the two track
+buffers, the eight track wrappers and the two table wrappers each have their
+own set, 78 gates over 3,802 flops in all. The clock unit's
+self-test gate, which clocks the macros' self-test port, is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Gate
+     - Flops
+     - Enable, with the events that open it
+   * - channel datapath
+     - ``u_channel_clock_gate``
+     - 354
+     - channel running (existing gate; the other gates of the equalizer and
+       Viterbi detector sit below it)
+   * - equalizer sample delay line
+     - ``u_delay_line_clock_gate``
+     - 84
+     - a valid sample, a pipeline clear
+   * - Viterbi branch metrics
+     - ``u_metric_clock_gate``
+     - 25
+     - a valid sample
+   * - Viterbi gate and marker history
+     - ``u_history_clock_gate``
+     - 62
+     - a valid sample, a pipeline clear
+   * - Viterbi path metrics and survivors
+     - ``u_path_clock_gate``
+     - 303
+     - a valid metric stage, a pipeline clear
+   * - pilot sample count and group sum
+     - ``u_decimator_clock_gate``
+     - 23
+     - a FIFO sample
+   * - pilot group values
+     - ``u_group_clock_gate``
+     - 13
+     - the last sample of a group of 16 (dump)
+   * - pilot step schedule
+     - ``u_schedule_clock_gate``
+     - 8
+     - a dump, any step of the schedule running
+   * - pilot demodulation steps 1 to 5 and 7
+     - ``u_step_N_clock_gate``
+     - 16, 25, 41, 25, 50, 25
+     - that step of the schedule
+   * - pilot multiplier operands
+     - ``u_multiplier_clock_gate``
+     - 26
+     - a dump, steps 1 to 4
+   * - pilot magnitude
+     - ``u_magnitude_clock_gate``
+     - 48
+     - steps 4 and 6
+   * - pilot result
+     - ``u_result_clock_gate``
+     - 33
+     - step 8 of the last group of a window
+   * - register file control, sticky STATUS bits, IRQ_ENABLE
+     - ``u_control_clock_gate``
+     - 18
+     - a register write, a pilot frame start, the end of a self-test, an
+       overflow of either head
+   * - block counters of a head
+     - ``u_a_counters_clock_gate``, ``u_b_counters_clock_gate``
+     - 48 each
+     - that head's soft reset, a good block, a bad block, a code violation
+   * - tap coefficients of a head
+     - ``u_a_coefficients_clock_gate``, ``u_b_coefficients_clock_gate``
+     - 140 each
+     - a write to that head's coefficient range
+   * - pilot increments
+     - ``u_pilot_increment_1_clock_gate``, ``u_pilot_increment_2_clock_gate``
+     - 16 each
+     - a write to that register
+   * - register read data
+     - ``u_read_data_clock_gate``
+     - 16
+     - a register read
+   * - block marks of a half
+     - ``u_half_0_marks_clock_gate``, ``u_half_1_marks_clock_gate``
+     - 64 each
+     - a mark write to that half, a head switch (which covers a take of the
+       half), the end of a self-test
+   * - track buffer self-test stages
+     - ``u_self_test_clock_gate``
+     - 13
+     - the self-test enable or its registered copy, the checker flag
+   * - wrapper address and write data
+     - ``u_request_clock_gate``
+     - 40 (track), 24 (table)
+     - a functional request
+   * - wrapper self-test address and pattern
+     - ``u_bist_request_clock_gate``
+     - 10
+     - a self-test write or read
+   * - wrapper read data
+     - ``u_capture_clock_gate``
+     - 32 (track), 16 (table)
+     - the edge after the macro performed a read on either port
+
+Because the wrapper read data register loads only after a read, it holds the
+last word read rather than following the macro output, and it reads 0 from
+reset until the first read. Every consumer uses it only in the cycle after a
+read. The self-test address and pattern registers keep the last access's
+values after a test.
+
 Modes and test
 --------------
 
@@ -402,8 +529,10 @@ the tester holds every input and masks every output, so only paths between
 flops are timed at 137.5 MHz.
 
 In test mode the clock multiplexers select ``core_clk`` for the afe_clk,
-spi_clk, div2_clk and div4_clk domains, the clock gates are held open, and
-the reset synchronizers are bypassed, so every flop is on one clock and no
+spi_clk, div2_clk and div4_clk domains, the channel and self-test clock
+gates are held open by ``test_mode``, the register clock gates are held open
+in shift by ``scan_en`` and follow their enables in capture, and the reset
+synchronizers are bypassed, so every flop is on one clock and no
 lockup latch is needed. The falling-edge ``spi_miso`` register starts a
 chain. Four chains are stitched by location from west to east with lengths
 within 5% of each other. Their inputs are ``afe_a_sample[1:0]`` and
