@@ -89,7 +89,7 @@ UNIT_FAULTS := $(wildcard tests/units/faults/*.patch)
 .PHONY: units-fails
 units-fails:
 	@for fault in $(UNIT_FAULTS); do \
-	    bench=$$(basename $$fault .patch); copy=build/unit-faults/$$bench; \
+	    name=$$(basename $$fault .patch); bench=$${name%%.*}; copy=build/unit-faults/$$name; \
 	    rm -rf $$copy && mkdir -p $$copy && cp -r rtl tests tools $$copy/ \
 	        && patch -p1 --batch -d $$copy -i $$PWD/$$fault > $$copy.log || exit 1; \
 	    if (cd $$copy && BUILD_DIR=$$PWD/build/units tools/run_bench.sh verilator tests/units/$$bench) \

@@ -50,7 +50,7 @@ def named_unit(name, depth):
         return None
     # a register's own name is the last part, and wrapper cells of a track
     # or table macro count to that macro
-    path = parts[1:-1][:depth]
+    path = [part for part in parts[1:-1] if not part.endswith("_clock_gate")][:depth]
     return ".".join(path) if path else "u_core"
 
 

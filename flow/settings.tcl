@@ -103,6 +103,7 @@ set scan_column_width 40.0
 set scan_enable_fanout 16
 set synchronizer_first_stage {\.stage\\?\[0\\?\]}
 set scan_exempt_cells {sg13g2_slgcp_1 sg13g2_lgcp_1}
+set wrapper_pattern {^u_core\.u_buffer_[ab]\.u_(track_[0-3]|table)\.}
 array set scan_twin {
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
@@ -142,6 +143,8 @@ set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_
 # repair
 set setup_margin 0.05
 set test_sdc constraints/shift.sdc
+set scan_input_hold_margin 1.0
+set scan_input_delay_cells {sg13g2_buf_1 sg13g2_buf_1}
 set hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1
 

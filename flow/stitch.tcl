@@ -103,6 +103,7 @@ proc stitch_chains {} {
         lappend by_height [list [lindex [flop_location $inst] 1] $inst]
     }
     set by_height [lsort -real -decreasing -index 0 $by_height]
+    set root_net [pad_net u_pad_core_clk p2c]
     set count [llength $by_height]
     set chains $::scan_chain_count
     set lengths {}
@@ -123,7 +124,34 @@ proc stitch_chains {} {
                 lappend rest $inst
             }
         }
-        set order [concat $front [serpentine $rest] [list [lindex $tails $chain]]]
+        set order [serpentine $rest]
+
+        # The tester drives the scan input 1.5 ns after the clock edge at its
+        # pin, so a chain without a falling-edge head starts on the westmost
+        # flop of the ungated core clock, whose edge comes earliest in test
+        # mode. A flop behind a clock gate or a wrapper's delay chain there
+        # missed hold by 0.25 ns, and the sample pins' functional bound leaves
+        # no room for a delay cell on that hop.
+        if {[llength $front] == 0} {
+            set head ""
+            set west ""
+            foreach inst $order {
+                if {[[$inst findITerm CLK] getNet] ne $root_net || [regexp $::wrapper_pattern [$inst getName]]} {
+                    continue
+                }
+                set x [lindex [flop_location $inst] 0]
+                if {$west eq "" || $x < $west} {
+                    set head $inst
+                    set west $x
+                }
+            }
+            if {$head eq ""} {
+                error "stitch: no flop of the ungated core clock in chain $chain"
+            }
+            set front [list $head]
+            set order [lsearch -all -inline -not -exact $order $head]
+        }
+        set order [concat $front $order [list [lindex $tails $chain]]]
 
         set net [pad_net u_pad_[lindex $::scan_inputs $chain] p2c]
         set previous {}

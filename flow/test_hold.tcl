@@ -16,6 +16,37 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 report_timing_summary test_mode
+# Each scan input reaches its chain's first flop straight from the pad. The
+# functional bound on the sample pins leaves about 0.30 ns of setup on that
+# hop, and hold in shift missed by up to 0.12 ns routed, so a rising-edge
+# head gets two small buffers, about 0.2 ns, and the hop is kept from repair,
+# which padded it past the functional bound. A dlygate4sd1 there left 3 ps of
+# setup. The placement estimate reads these hops about 0.1 ns worse than the
+# routed layout.
+foreach input $scan_inputs {
+    set net [get_nets -of_objects [get_pins u_pad_$input/p2c]]
+    foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin lib_pin_name] ne "SCD"} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack > $scan_input_hold_margin} {
+            continue
+        }
+        puts "test hold: [llength $scan_input_delay_cells] buffers ahead of [get_full_name $pin] (hold slack $slack)"
+        set delays {}
+        foreach cell $scan_input_delay_cells {
+            lappend delays [insert_buffer -buffer_cell $cell -load_pins $pin \
+                -buffer_name scan_input_delay -net_name scan_input_delay]
+        }
+        set_dont_touch $net
+        foreach delay $delays {
+            set_dont_touch $delay
+            set_dont_touch [get_nets -of_objects [get_pins [get_full_name $delay]/X]]
+        }
+    }
+}
+
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
