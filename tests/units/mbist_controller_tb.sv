@@ -33,7 +33,7 @@ module mbist_controller_tb;
     int errors = 0;
 
     task automatic fail_check(input string message);
-        $display("ERROR at %0t: %s", $realtime, message);
+        $display("FAIL at %0t: %s", $realtime, message);
         errors++;
     endtask
 
@@ -190,6 +190,18 @@ module mbist_controller_tb;
         end
     end
 
+    // no self-test clock without a running test, in reset too
+    int idle_clock_cycles = 0;
+
+    always @(posedge clk) begin
+        if (busy !== 1'b1 && clock_enable !== 1'b0) begin
+            if (idle_clock_cycles == 0) begin
+                fail_check($sformatf("self-test clock enable %b with no test running", clock_enable));
+            end
+            idle_clock_cycles++;
+        end
+    end
+
     task automatic run_test(input logic [9:0] faults, input string what);
         for (int macro = 0; macro < 10; macro++) begin
             for (int address = 0; address < 256; address++) begin
@@ -338,6 +350,48 @@ module mbist_controller_tb;
         #(1.0);
         rst_n = 1'b1;
         run_test(10'd0, "after reset");
+
+        // the self-test clock stops with a reset in mid-test and stays off until a new start
+        index = 0;
+        model_index = 0;
+        @(posedge clk);
+        #(1.0);
+        start = 1'b1;
+        @(posedge clk);
+        #(1.0);
+        start = 1'b0;
+        repeat (1500) @(posedge clk);
+        #(1.0);
+        if (clock_enable !== 1'b1) begin
+            fail_check("self-test clock off in mid-test");
+        end
+        rst_n = 1'b0;
+        #(1.0);
+        if (clock_enable !== 1'b0) begin
+            fail_check($sformatf("self-test clock enable %b at reset in mid-test", clock_enable));
+        end
+        repeat (3) @(posedge clk);
+        #(1.0);
+        rst_n = 1'b1;
+        begin
+            int enabled_cycles;
+            enabled_cycles = 0;
+            repeat (500) begin
+                @(posedge clk);
+                #(1.0);
+                if (clock_enable !== 1'b0) begin
+                    enabled_cycles++;
+                end
+            end
+            if (enabled_cycles != 0) begin
+                fail_check($sformatf("self-test clock enabled in %0d of 500 idle cycles after a reset in mid-test",
+                                     enabled_cycles));
+            end
+        end
+        run_test(10'd0, "after a second reset");
+        if (idle_clock_cycles != 0) begin
+            fail_check($sformatf("self-test clock enabled in %0d cycles with no test running", idle_clock_cycles));
+        end
 
         if (errors == 0) begin
             $display("BENCH PASS");

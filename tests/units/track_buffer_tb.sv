@@ -17,6 +17,7 @@ module track_buffer_tb;
     logic        writer_overflow;
     logic        payload_write = 1'b0;
     logic [5:0]  payload_block = 6'd0;
+    logic        payload_half = 1'b0;
     logic [2:0]  payload_word = 3'd0;
     logic [31:0] payload_data = 32'd0;
     logic        block_open = 1'b0;
@@ -114,6 +115,68 @@ module track_buffer_tb;
         end
     end
 
+    // macro accesses of the track macros against the bench's requests
+    // A_MEN is sampled at the edge after the request, and test mode holds it low.
+    logic [3:0] macro_enable;
+    logic [3:0] macro_write;
+    logic [3:0] macro_read;
+    logic [3:0] request_pending = 4'b0000;
+    logic [3:0] write_pending = 4'b0000;
+    int         accesses [4] = '{0, 0, 0, 0};
+    int         requests [4] = '{0, 0, 0, 0};
+    int         stray_accesses [4] = '{0, 0, 0, 0};
+    int         missed_accesses [4] = '{0, 0, 0, 0};
+    int         wrong_kinds [4] = '{0, 0, 0, 0};
+
+    assign macro_enable = {dut.u_track_3.u_macro.A_MEN, dut.u_track_2.u_macro.A_MEN,
+                           dut.u_track_1.u_macro.A_MEN, dut.u_track_0.u_macro.A_MEN};
+    assign macro_write = {dut.u_track_3.u_macro.A_WEN, dut.u_track_2.u_macro.A_WEN,
+                          dut.u_track_1.u_macro.A_WEN, dut.u_track_0.u_macro.A_WEN};
+    assign macro_read = {dut.u_track_3.u_macro.A_REN, dut.u_track_2.u_macro.A_REN,
+                         dut.u_track_1.u_macro.A_REN, dut.u_track_0.u_macro.A_REN};
+
+    always @(posedge core_clk) begin
+        for (int track = 0; track < 4; track++) begin
+            bit expected;
+            bit read_request;
+            bit write_request;
+
+            expected = request_pending[track] & ~test_mode;
+            if (expected) begin
+                requests[track]++;
+            end
+            if (macro_enable[track] === 1'b1) begin
+                accesses[track]++;
+                if (!expected) begin
+                    stray_accesses[track]++;
+                    if (stray_accesses[track] == 1) begin
+                        $display("track %0d: first access without a request at %0t", track, $time);
+                    end
+                end else if (macro_write[track] !== write_pending[track] || macro_read[track] !== !write_pending[track]) begin
+                    wrong_kinds[track]++;
+                end
+            end else if (expected) begin
+                missed_accesses[track]++;
+            end
+
+            read_request = stream_read && stream_half == track[1] && stream_block[5] == track[0];
+            write_request = payload_write && writer_owned && payload_half == track[1] && payload_block[5] == track[0];
+            request_pending[track] = read_request | write_request;
+            write_pending[track] = write_request;
+        end
+    end
+
+    task automatic check_accesses(input string what);
+        for (int track = 0; track < 4; track++) begin
+            check(stray_accesses[track] == 0 && missed_accesses[track] == 0 && wrong_kinds[track] == 0
+                  && accesses[track] == requests[track],
+                  $sformatf("%s: track %0d made %0d macro accesses for %0d requests, %0d without a request, %0d missed, %0d of the wrong kind",
+                            what, track, accesses[track], requests[track], stray_accesses[track],
+                            missed_accesses[track], wrong_kinds[track]));
+        end
+        $display("track macro accesses %0d %0d %0d %0d", accesses[0], accesses[1], accesses[2], accesses[3]);
+    endtask
+
     // drivers, applied at the falling edge
     task automatic cycle();
         @(negedge core_clk);
@@ -154,6 +217,7 @@ module track_buffer_tb;
         cycle();
         payload_write = 1'b1;
         payload_block = 6'(block);
+        payload_half = half;
         payload_word = 3'(word);
         payload_data = data;
         if (writer_owned) begin
@@ -261,6 +325,7 @@ module track_buffer_tb;
         int start_handovers;
         int kept_handovers;
         int start_overflows;
+        int start_accesses;
         int fail_cycle;
         logic [31:0] kept_word;
 
@@ -323,6 +388,18 @@ module track_buffer_tb;
         check(overflows == 0 && writer_owned === 1'b1, "half 1 taken");
         read_half(1'b0);
         check_marks(1'b0, "half 0 as handed over");
+
+        // a held half pointed at without a read is not accessed
+        start_accesses = accesses[0] + accesses[1];
+        for (int block = 0; block < 64; block += 21) begin
+            cycle();
+            stream_half = 1'b0;
+            stream_block = 6'(block);
+            cycles(8);
+        end
+        check(accesses[0] + accesses[1] == start_accesses,
+              $sformatf("%0d accesses of half 0 while the streamer holds it without reading",
+                        accesses[0] + accesses[1] - start_accesses));
 
         // writer first on the table, the streamer retries
         open_block(1'b1, 5);
@@ -567,6 +644,7 @@ module track_buffer_tb;
         check({dut.bist_write_q, dut.bist_read_q, dut.bist_address_q, dut.bist_invert_q, dut.bist_checker_q,
                dut.bist_clear_q, dut.bist_enable_q} === 14'd0, "self-test stages at zero after the test");
 
+        check_accesses("whole run");
         check(data_checked > 1000 && aux_checked > 100, $sformatf("%0d words and %0d table entries read back", data_checked, aux_checked));
 
         $display("track_buffer: %0d passed, %0d failed", passed, failed);
