@@ -1,3 +1,6 @@
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+rtl/clock_gate.sv
 rtl/synchronizer.sv
 rtl/sample_fifo.sv
 rtl/pilot_demodulator.sv

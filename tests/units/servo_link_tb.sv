@@ -137,6 +137,7 @@ module servo_link_tb;
     pilot_demodulator u_pilot_a (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (1'b0),
         .in_valid    (fifo_a_valid),
         .in_sample   (fifo_a_sample),
         .in_gate     (fifo_a_gate),
@@ -153,6 +154,7 @@ module servo_link_tb;
     pilot_demodulator u_pilot_b (
         .clk         (core_clk),
         .rst_n       (core_rst_n),
+        .scan_en     (1'b0),
         .in_valid    (fifo_b_valid),
         .in_sample   (fifo_b_sample),
         .in_gate     (fifo_b_gate),
@@ -278,22 +280,23 @@ module servo_link_tb;
         received_bits = 0;
     endtask
 
-    // frame_start lasts one cycle and comes with the fields in place
+    // frame_start lasts one cycle, and the edge that closes it loads the
+    // fields, so they are checked one edge later
     int unsigned frame_start_count = 0;
     bit          previous_frame_start = 1'b0;
 
     always @(posedge core_clk) begin
         if (core_rst_n) begin
+            if (previous_frame_start && (expected.size() == 0 || frame_flags !== expected[$][65:64] ||
+                {frame_a_difference, frame_a_sum, frame_b_difference, frame_b_sum} !== expected[$][63:0])) begin
+                $display("%t latched fields %b %h %h %h %h do not match the last results", $realtime, frame_flags,
+                         frame_a_difference, frame_a_sum, frame_b_difference, frame_b_sum);
+                error_count++;
+            end
             if (frame_start === 1'b1) begin
                 frame_start_count++;
                 if (previous_frame_start) begin
                     $display("%t frame_start longer than one cycle", $realtime);
-                    error_count++;
-                end
-                if (expected.size() == 0 || frame_flags !== expected[$][65:64] ||
-                    {frame_a_difference, frame_a_sum, frame_b_difference, frame_b_sum} !== expected[$][63:0]) begin
-                    $display("%t latched fields %b %h %h %h %h do not match the last results", $realtime, frame_flags,
-                             frame_a_difference, frame_a_sum, frame_b_difference, frame_b_sum);
                     error_count++;
                 end
             end
