@@ -21,7 +21,7 @@ estimate_parasitics -global_routing
 report_timing_summary global_route
 
 # repair on global routes
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -138,10 +138,13 @@ set clock_max_skew 0.15
 set bist_clock_gate u_core.u_clocks.u_bist_clock_gate.u_cell
 set sram_clock_buffer sg13g2_buf_16
 set wrapper_root_buffer sg13g2_buf_4
-set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1}
+set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
 
 # repair
 set setup_margin 0.05
+
+# the routed load of one repair buffer came out 2% over its limit
+set cap_margin 10
 set test_sdc constraints/shift.sdc
 set scan_input_hold_margin 1.0
 set scan_input_delay_cells {sg13g2_buf_1 sg13g2_buf_1}
