@@ -14,6 +14,7 @@ import sys
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("before")
 parser.add_argument("after")
+parser.add_argument("--labels", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"))
 args = parser.parse_args()
 
 
@@ -42,10 +43,11 @@ after = slack(args.after)
 if set(before) != set(after):
     sys.exit("slack table: the two reports time different modes or corners")
 
-print(".. list-table:: Worst slack in ns, release 1.0 and the ECO chip")
+print(f".. list-table:: Worst slack in ns, {args.labels[0]} and {args.labels[1]}")
 print("   :header-rows: 1")
 print()
-for heading in ("Mode", "Corner", "Setup 1.0", "Setup 1.1", "Hold 1.0", "Hold 1.1"):
+before_label, after_label = args.labels
+for heading in ("Mode", "Corner", f"Setup {before_label}", f"Setup {after_label}", f"Hold {before_label}", f"Hold {after_label}"):
     print(f"   {'*' if heading == 'Mode' else ' '} - {heading}")
 modes = sorted({key[0] for key in before}, key=["func", "bist", "capture", "shift"].index)
 corners = sorted({key[1] for key in before}, key=lambda name: ("slow", "typ", "fast").index(name.split("_")[0]))
