@@ -231,10 +231,8 @@ In normal operation a board must not:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1, the ECO chip, into
-``build/handoff`` from the final database of the ECO (``build/eco/final``).
-``make handoff-1.0`` writes those of release 1.0 into ``build/handoff-1.0``
-from ``build/final``. The router reads the final database once for each corner,
+``make handoff`` writes the views of release 2.0 into ``build/handoff`` from
+the final database (``build/final``). The router reads the final database once for each corner,
 with the Liberty views of that corner and the constraints of the functional
 mode, so the timing views hold the functional mode alone. The slow run
 also writes the views that do not depend on the corner.
@@ -304,29 +302,42 @@ The views leave out the following:
   the board. The hand-off runs read them without that driver, so the SDC
   view has no driving cell and the board gives its own. The Liberty models
   came out byte for byte the same with and without it (release 1.1 build of
-  commit ``7a749a1``, slow corner), so the timer's model writer does not put
+  commit ``7a749a1``, slow corner; not compared again for release 2.0), so the timer's model writer does not put
   the input driver into the arcs; only the path report in ``slow.log``
   changes (``fmt_valid`` arrives at 9.895 ns without the driver, 12.075 ns
   with it on ``core_clk``).
 - The LEF gives each supply net one pin, on its west bond pad. The
   other three bond pads of each supply are in the pad list.
 
-Release 1.1
------------
+Releases
+--------
 
-Release 1.1 adds the pilot frame interrupt (STATUS bits 13 and 14 and their
-enables in IRQ_ENABLE) by an ECO on the routed database of release 1.0.
-Nothing changes at the pins. The pad list of the ECO layout is compared with
-that of release 1.0 (``make eco-pad-list``) and is the same, as are the die,
-the outline, the bond pads and the pin order, which sign-off's frozen check
-holds as well. The board timing, supplies, power-up, reset and clock rules
-above hold for both releases. The hand-off views of release 1.1 replace those
-of release 1.0, and a board that was designed for release 1.0 takes a release
-1.1 part unchanged.
+Release 2.0 is a new layout of the whole chip with register clock gating.
+The die, the outline, the pad ring, the bond pads and the pin order are
+those of releases 1.0 and 1.1: the pad list generated from the release 2.0
+layout (``make pad-list``) is the same as before, and a board designed for
+an earlier release takes a release 2.0 part unchanged. The board timing,
+supplies, power-up, reset and clock rules above hold for all three
+releases. The core draws less: 25.9 mW on the workload run against 45.1 mW
+(sign-off power check, pads left out), so the core supply current falls by
+about 16 mA at 1.2 V.
 
-The layout holds no spare cells. The ECO placed its new cells in sites that
-fillers held, so a fix after the masks are made needs new base layers and
-not only new metal masks.
+The views change in their contents, not in their kind. The netlist holds 78
+more clock gate cells (``sg13g2_slgcp_1``) and ten SRAM delay chains of three
+cells in place of 725, and its cell count falls from the removed
+multiplexers. The Liberty models have the same pins and arcs; their delays
+follow the new clock trees (``fmt_valid`` arrives at 9.857 ns on
+``core_clk`` at the slow corner, 9.895 ns in release 1.1). View sizes of the
+release 2.0 build: LEF 501,851 bytes, netlist 4,593,798, SPEF 44,321,325,
+slow Liberty 109,794, fast Liberty 108,296, GDS 125,214,398. The SDC view is
+11,183 bytes, as in release 1.1.
+
+Release 1.1 added the pilot frame interrupt (STATUS bits 13 and 14 and their
+enables in IRQ_ENABLE) by an ECO on the routed database of release 1.0, with
+no change at the pins.
+
+The layout holds no spare cells, so a fix after the masks are made needs new
+base layers and not only new metal masks.
 
 Open items
 ----------
@@ -335,7 +346,7 @@ The sign-off has two open items. Neither changes the outline, the pads or
 the board timing.
 
 - The locked limits plan 62,000 cells, where the requirements ask for about
-  31,000. The design holds 27,399 synthesized logic cells at 14 equalizer
+  31,000. The design holds 25,821 synthesized logic cells at 14 equalizer
   taps, and the size check's bar does not hold it near either figure.
 - The routing check counts the bond pad of each of the 42 signal pads, which
   is on TopMetal2, as a signal net above Metal5. No signal wire runs above

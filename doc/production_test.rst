@@ -9,9 +9,17 @@ is started over the SPI register port. No pad is added for test beyond
 Scan
 ----
 
-With ``test_mode`` high every flop runs on ``core_clk``, the clock gates are
-open, the reset synchronizers are bypassed so that ``rst_n`` acts at once, and
-the macros are disabled. ``scan_en`` high shifts the chains and low captures.
+With ``test_mode`` high every flop runs on ``core_clk``, the channel and
+self-test clock gates are open, the reset synchronizers are bypassed so that
+``rst_n`` acts at once, and the macros are disabled. ``scan_en`` high shifts
+the chains and low captures.
+
+The 78 register clock gates take ``scan_en`` as their test enable. In shift
+they are held open, so every flop shifts on every cycle. In capture they
+follow their functional enables, so a flop under a gate captures only when
+its gate's enable, computed from the state just shifted in, is true. A
+pattern generator must model the gates' latches for capture. The gates are
+not scan cells and are in no chain.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +32,8 @@ the macros are disabled. ``scan_en`` high shifts the chains and low captures.
    * - 0
      - ``afe_a_sample[1]``
      - ``fmt_data[3]``
-     - 1,169
-     - 1,169
+     - 1,173
+     - 1,173
    * - 1
      - ``afe_a_sample[0]``
      - ``fmt_data[2]``
@@ -34,35 +42,34 @@ the macros are disabled. ``scan_en`` high shifts the chains and low captures.
    * - 2
      - ``afe_b_sample[1]``
      - ``fmt_data[1]``
-     - 1,169
-     - 1,169
+     - 1,173
+     - 1,173
    * - 3
      - ``afe_b_sample[0]``
      - ``fmt_data[0]``
-     - 1,170
-     - 1,170
+     - 1,174
+     - 1,174
 
 Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
 scan input at the falling edge of the cycle in which it is driven, so that
 chain needs one shift cycle fewer than its number of flops. The last flop of
 each chain is the ``fmt_data`` output register itself, so the scan output
-needs no multiplexer. The counts are those of release 1.1 and are read from
-the ECO's log, which traces every chain from its scan input to its scan
-output. Release 1.1 adds four registers to chain 1, between
-``u_core.u_registers.read_data[12]`` and ``read_data[10]``. In release 1.0
-chain 1 holds 1,170 flops and shifts in 1,169 cycles, and the other chains
-are as above.
+needs no multiplexer. The counts are those of release 2.0, 4,694 flops in
+all, and are read from the placement log, which lists every chain from its
+scan input to its scan output. A chain that does not start with the
+falling-edge register starts on a flop of the ungated core clock, behind two
+small buffers from its scan input pad, because the tester drives the input
+1.5 ns after the edge. Release 1.1 had chains of 1,169, 1,174, 1,169 and
+1,170 flops, and release 1.0 had 1,170 in chain 1.
 
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
 Capture runs at 137.5 MHz with every input held and every output masked.
-A pattern takes 1,174 tester cycles: 1,173 shift cycles for the longest
+A pattern takes 1,175 tester cycles: 1,174 shift cycles for the longest
 chain, during which the previous pattern's response is unloaded, and one
-capture cycle. At 25 MHz that is 46.96 us a pattern, and a test set of N
-patterns takes (N + 1) x 1,173 shift cycles plus N capture cycles. For a
-release 1.0 part the longest chain shifts in 1,170 cycles and a pattern takes
-1,171.
+capture cycle. At 25 MHz that is 47.00 us a pattern, and a test set of N
+patterns takes (N + 1) x 1,174 shift cycles plus N capture cycles.
 Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
 inputs that carry no scan data may be held at any level.
 
@@ -121,7 +128,6 @@ Patterns
 --------
 
 No ATPG patterns and no fault-coverage figure are produced by this project.
-The chains are shifted through in simulation (``make eco-scan-shift`` for
-release 1.1, ``make scan-shift`` for release 1.0) and every
+The chains are shifted through in simulation (``make scan-shift``) and every
 mode is timed at sign-off, but the stuck-at and transition coverage of the
 chains is known only once patterns are generated from the hand-off netlist.

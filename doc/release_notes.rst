@@ -14,6 +14,19 @@ testbench of release 1.1 is unchanged, so the workload that measures the
 power is the same. The gates are listed in the specification, section "Clock
 gating", and the power record is ``runs/power.rst``.
 
+The core power on the workload falls from 45.1 mW to 25.9 mW (46.4 mW with
+the pads, from 65.6 mW), and the sign-off clock power from 13.2 mW to
+7.3 mW. 78 gates serve 3,802 flops. The synthesized logic count falls from
+27,399 to 25,821 cells with the removed enable multiplexers. The chains are
+1,173, 1,174, 1,173 and 1,174 flops long. The SRAM clock offset is 1.15 ns
+at the slow corner and 0.50 ns at the fast corner. A new layout stage
+repairs hold with the shift constraints after the clock trees, and each scan
+chain that no falling-edge flop leads starts on a flop of the ungated clock
+behind two small buffers. Timing is met in every mode and corner: the worst
+setup slack is +0.049 ns (func and bist, slow, on a scan input hop; +0.617
+ns between registers), against +0.211 ns in release 1.1, and the least hold
+slack is +0.090 ns (capture and shift, fast), against +0.002 ns.
+
 Release 1.1
 -----------
 

@@ -104,6 +104,66 @@ The placement estimate is pessimistic on the long branch wires, which the
 router lays on Metal4 and Metal5. The macro pins of head B arrive 0.8 ns
 earlier at the slow corner once the layout is extracted.
 
+Release 2.0: one chain a wrapper
+--------------------------------
+
+Release 2.0 gates the wrapper's address, data and read data registers, so
+the chains on the leaf nets would sit behind the clock gates, one for each
+leaf of each gated branch. Instead, before the tree is built, every clock
+sink of a wrapper on the core clock (its ungated enable registers and the
+clock pins of its three gates) is moved onto a root buffer of its own
+(``sg13g2_buf_4`` at the sinks' centre). The tree builder then builds and
+balances the wrapper's sub-tree below that buffer, and after the tree one
+delay chain goes in ahead of it, so the chain also sits ahead of the
+wrapper's clock gates. Ten chains of three cells replace 725 chains of three,
+2,175 cells in all. The tree builder copies a buffer that feeds a sub-tree
+unless told not to, and the first trial chained only one of the copies, so
+the tree is built with ``-no_gate_clones``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain ahead of each wrapper root
+     - Offset, slow (ns)
+     - Offset, fast (ns)
+     - Stage
+     - Sign-off
+   * - ``dlygate4sd3``, ``dlygate4sd1``, ungated RTL
+     - 0.93
+     - 0.27
+     - clock tree
+     -
+   * - ``dlygate4sd3``, two ``dlygate4sd1``, ungated RTL
+     - 1.11
+     - 0.35
+     - clock tree
+     -
+   * - two ``dlygate4sd3``, ``dlygate4sd1``, ungated RTL
+     - 1.48
+     - 0.51
+     - clock tree
+     -
+   * - the same, gated RTL
+     - 1.50
+     - 0.65
+     - routed
+     - shift port skew 1.23 ns
+   * - ``dlygate4sd3``, two ``dlygate4sd1``, gated RTL
+     - 1.15
+     - 0.50
+     - routed
+     - met
+
+With two ``dlygate4sd3`` the self-test address registers under their gate
+arrived 1.23 ns after the mean register arrival in the shift mode, over
+sign-off's 1.2 ns bound on port registers::
+
+    fail port_skew/shift/slow_1p08V_125C/core_clk: 1.2331 ns (at most 1.2), u_core.u_buffer_a.u_track_1.bist_address_q[6]$_DFF_PP0_/CLK at 3.491, mean 2.258; 40 of 4694 port registers over
+
+The gates lengthen the wrapper's sub-tree, so the shorter chain, which was
+short of the fast-corner offset on the ungated RTL, meets it once gated
+(1.15 ns slow, 0.50 ns fast, routed, release 2.0 build).
+
 Fault check
 -----------
 
@@ -113,6 +173,13 @@ Fault check
 
     FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by -0.383 ns at the slow corner (at least 0.75)
 
-The figures of this record come from the runs it describes, recorded at
-commit ``a62f546``. The current sign-off figures are in ``runs/signoff.csv`` and
-the record "Whole sign-off with the memory fault run".
+On the release 2.0 tree, where ``write_q`` hangs below the wrapper's root
+buffer, the same edit gives::
+
+    FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by -0.559 ns at the slow corner (at least 0.75)
+
+The figures of this record up to release 2.0 come from the runs it
+describes, recorded at commit ``a62f546``, and those of release 2.0 from the
+trial builds of the gated RTL recorded in the run table. The current
+sign-off figures are in ``runs/signoff.csv`` and the record of the release
+2.0 run.

@@ -7,7 +7,10 @@ database of release 1.0, which stays buildable unchanged. The RTL and
 testbench changes are the patch ``eco/pilot_frame_interrupt.patch``, which
 ``eco/sources.py`` applies to a copy of the sources in ``build/eco/src``. The
 layout change is the stage ``flow/eco.tcl``, and the ECO chip has its own
-sign-off configuration, ``signoff/weaverbird_eco.toml``.
+sign-off configuration, ``signoff/weaverbird_eco.toml``. The patch and that
+configuration are part of commit ``7a749a1``. Since release 2.0 the patch is
+folded into the sources, and the ECO stage takes its patch, base database
+and configuration as make variables.
 
 The change
 ----------

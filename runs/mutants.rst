@@ -126,3 +126,49 @@ both control-draw survivors:
 The four survivors over all modules are mutants 0, 20, 21 and 24 as above.
 The mutants drawn in the register file and the servo link, where the ECO
 changed the RTL, are caught.
+
+Release 2.0
+-----------
+
+The draw on the gated RTL of release 2.0 (mutants check of the release 2.0
+build, the same in its whole run) gives 28 of 30 over all modules and 20 of
+20 in control logic. Two mutants over all modules survive. Both are drawn at
+the same places as in release 1.1, and neither changes a pin of the chip:
+
+- Mutant 0, ``rtl/track_buffer.sv`` line 215, ``stream_read`` stuck at 1 in
+  head A's track read enable. The reasons given for release 1.0 above still
+  hold. The wrapper's read data register now loads only after a read, so
+  every extra read also loads it, and the streamer still takes it only three
+  cycles after its own read of that word.
+- Mutant 21, ``rtl/mbist_controller.sv`` line 142, the self-test clock enable
+  without reset, as above.
+
+Each has a unit bench check that catches it, with the mutant as a planted
+patch that ``make units-fails`` runs. ``track_buffer_tb`` counts every track
+macro access against the requests, also while the streamer holds a half
+without reading (with the mutant: "36 accesses of half 0 while the streamer
+holds it without reading", and 2,815 accesses without a request on track 0).
+``mbist_controller_tb`` resets a running test and holds the self-test clock
+enable low until the next start (with the mutant: "self-test clock enabled in
+500 of 500 idle cycles after a reset in mid-test"). Sign-off counts only the
+locked chip testbench, so both stay survivors in its report.
+
+.. list-table:: Mutants check, release 1.1 and release 2.0
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Release 1.1
+     - Release 2.0
+   * - all modules
+     - 26 of 30
+     - 26
+     - 28
+   * - control logic
+     - 14 of 20
+     - 20
+     - 20
+
+The check set six mutants of the draw over all modules aside by its rules,
+without proof, as changing only a memory's idle pins, unused reads, the
+order of words or scan mode, and drew others in their place.

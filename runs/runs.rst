@@ -136,3 +136,57 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.7%
      - eco
+   * - 2.0 trial 1: wrappers, register file and marks gated
+     - sign-off slack
+     - +0.262
+     - 0.00
+     - -0.251 (slow, shift, scan inputs)
+     -
+     -
+     -
+     - power
+   * - 2.0 trial 2: test-mode hold stage
+     - sign-off slack, power 53.5 mW
+     - +0.262
+     - 0.00
+     - -0.248 (slow, shift, scan inputs)
+     -
+     -
+     -
+     - power
+   * - 2.0 trial 3: all gates, chains start on the ungated clock
+     - sign-off slack, power 46.5 mW
+     - +0.261
+     - 0.00
+     - -0.067 (slow, shift, scan input)
+     -
+     -
+     -
+     - power
+   * - 2.0 trial 4: a dlygate4sd1 ahead of each chain head
+     - sign-off slack
+     - +0.003
+     - 0.00
+     - +0.090
+     -
+     -
+     -
+     - power
+   * - 2.0 trial 5: two buf_1 ahead of each chain head
+     - sign-off, all checks
+     - +0.049
+     - 0.00
+     - +0.089; port skew 1.233 ns, load 306 fF
+     -
+     - 0
+     -
+     - power
+   * - 2.0 trial 6: shorter wrapper chain, capacitance margin
+     - sign-off slack, clocks, electrical
+     - +0.049
+     - 0.00
+     - +0.090
+     -
+     -
+     -
+     - power

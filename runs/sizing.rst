@@ -46,3 +46,45 @@ open item.
 The figures of this record come from the runs it describes, recorded at
 commit ``650efa0``. The current sign-off figures are in ``runs/signoff.csv`` and
 the record "Whole sign-off with the memory fault run".
+
+Release 2.0
+-----------
+
+The register clock gates of release 2.0 lower the synthesized count. Where
+every flop under a gate loads on exactly its enable, the flop's enable
+multiplexer goes, and banks that loaded on every cycle keep none. The wrapper,
+register file and datapath changes were synthesized one at a time on the
+same base, so each change is counted from the base and the changes do not add
+up exactly:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - logic_cells
+     - Change
+   * - scan enable wired, no gates
+     - 27,340
+     -
+   * - SRAM wrappers gated (30 gates)
+     - 27,439
+     - +99
+   * - register file and track buffers gated (14 gates)
+     - 27,047
+     - -293
+   * - read channel datapath gated (32 gates)
+     - 25,726
+     - -1,614
+   * - all of them (release 2.0)
+     - 25,821
+     - -1,519
+
+The wrappers gain a capture flag and three gate cells each, and remove no
+multiplexer, since their registers loaded on every cycle. The datapath loses
+the most, because the pilot demodulator's step registers and the Viterbi
+detector's path metrics and survivors held their values through multiplexers.
+
+The planned size stays as corrected at release 1.0, 27,400 at 14 taps. The
+fall of 1,578 cells from release 1.1's 27,399, 5.8%, comes from the removed multiplexers and is
+recorded here with that reason. The design is not padded and ``N_TAPS`` stays
+14. The size check passes at 25,821 (size check of the release 2.0 build).

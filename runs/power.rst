@@ -1,0 +1,159 @@
+Power recovery, release 2.0
+===========================
+
+The power figures are those of the sign-off power check: the locked
+testbench's workload run on the final netlist with extracted parasitics, at
+the typical corner, with the 10 pF board loads. ``make power-groups`` sorts
+the check's ``power/instances.tsv`` by cell class and by unit. A flop,
+clock gate or other named cell takes the unit of its instance name. A gate
+that synthesis left unnamed is given to the units of the registers its
+output reaches, and a clock tree cell is split over the units of the sinks
+below it. The pads' power is set by the board loads and is not in scope.
+
+Release 1.1 is the ECO chip rebuilt at commit ``7a749a1`` (power check of
+that build, 65.58 mW; release 1.0's layout gives 65.55 mW). Release 2.0 is
+the build of the release commit (power check of the recording run, the same
+in the whole run).
+
+.. list-table:: Power by cell class, mW
+   :header-rows: 1
+
+   * - Class
+     - Cells 1.1
+     - Release 1.1
+     - Cells 2.0
+     - Release 2.0
+   * - flops
+     - 4,682
+     - 26.38
+     - 4,694
+     - 14.35
+   * - clock gates
+     - 3
+     - 0.02
+     - 79
+     - 0.26
+   * - clock tree buffers
+     - 800
+     - 10.31
+     - 1,033
+     - 6.90
+   * - SRAM delay chains
+     - 2,175
+     - 2.91
+     - 30
+     - 0.14
+   * - logic, repair and hold cells
+     - 28,018
+     - 4.83
+     - 25,924
+     - 3.65
+   * - SRAM macros
+     - 10
+     - 0.60
+     - 10
+     - 0.59
+   * - core
+     -
+     - 45.05
+     -
+     - 25.90
+   * - pads, corners and pad fillers
+     - 158
+     - 20.53
+     - 158
+     - 20.52
+   * - total
+     -
+     - 65.58
+     -
+     - 46.43
+
+The check's clock figure (clock pins and clock nets) falls from 13.24 mW to
+7.31 mW, and its sequential figure from 26.38 to 14.35 mW. The goal
+``core_power_mw`` (the power figure less the pads') is 25.90 mW against the
+target of 36.0 mW.
+
+.. list-table:: Core power by unit, mW (both heads together where a unit has two)
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 2.0
+   * - Viterbi detectors
+     - 9.16
+     - 6.42
+   * - equalizers
+     - 8.65
+     - 8.25
+   * - pilot demodulators
+     - 5.34
+     - 1.28
+   * - register file
+     - 3.75
+     - 0.10
+   * - track buffers (marks, ownership, self-test stages)
+     - 2.25
+     - 0.33
+   * - SRAM wrappers with their macros and delay chains
+     - 10.32
+     - 3.34
+   * - track streamer
+     - 1.36
+     - 1.47
+   * - sample FIFOs
+     - 1.34
+     - 1.54
+   * - writers and framers
+     - 1.71
+     - 1.91
+   * - servo link
+     - 0.64
+     - 0.69
+   * - self-test controller
+     - 0.30
+     - 0.33
+   * - clocks, resets, SPI and the rest
+     - 0.22
+     - 0.25
+
+The gated units lose most of their clock pin power. The register file's 442
+gated flops and the pilot demodulators' 666 see an edge once in many
+cycles, and the wrappers' address, data and read data registers only on an
+access. The Viterbi detectors load on the 58% of cycles with a valid sample.
+The equalizers change least: only their sample delay line is gated (84 of 386
+flops a head), because their tree stage, output and recoded coefficients load
+on every cycle, and gating the coefficients would need a write strobe from
+the register file. The streamer, FIFOs, writers and framers are ungated and
+gain a little from the later clock tree and repair.
+
+Steps
+-----
+
+The wrappers, register file and block marks were gated first. On that
+build the check gave 53.50 mW, a core of 32.97 mW, already under the target,
+with the delay chains down from 2.91 to 0.17 mW. Gating the read channel's
+datapath then gave 46.47 mW. The later builds changed only the clock tree and
+test-mode hold repair, within 0.05 mW.
+
+What did not work
+-----------------
+
+- The first power check of a gated build stopped in the check's netlist
+  reader, because each wrapper root buffer had the name of its own net. The
+  buffer was renamed.
+- A clock gate at the root of each wrapper with the chains left on the leaf
+  nets would have kept one chain on every leaf behind every gate. The chain
+  went ahead of a root buffer of each wrapper instead (record "Memory clock
+  offset").
+- The longer wrapper chain of two ``dlygate4sd3`` and one ``dlygate4sd1``
+  failed sign-off's port skew bound in shift by 33 ps and was shortened.
+
+Not checked
+-----------
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out, in release 1.1 as in 2.0. The power of the clock gates' latches is
+in the clock gate class. Fill is not in the parasitics. The unit split of
+unnamed cells follows the registers that they reach and is an allocation,
+not a measurement.
