@@ -4,7 +4,8 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 is a new layout of the whole chip from synthesis to the sealed,
+Release 2.0 is commit ``bdb9aba``. It is a new layout of the whole chip from
+synthesis to the sealed,
 filled GDS, with the function, pins, outline, pad ring and modes of release
 1.1 and lower core power. Its RTL is that of release 1.1 with the pilot frame
 interrupt folded into the sources, register clock gates on the banks that
@@ -86,6 +87,7 @@ rebuilt from its commit:
 
 .. code-block:: sh
 
+   git checkout bdb9aba && make signoff        # release 2.0
    git checkout 75b37b8 && make signoff        # release 1.0
    git checkout 7a749a1 && make signoff        # release 1.0 and the ECO chip of release 1.1
    git checkout 7a749a1 && make handoff        # views of release 1.1

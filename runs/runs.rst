@@ -190,3 +190,12 @@ over the core. Records of the runs are in the files named in the last column.
      -
      -
      - power
+   * - release 2.0, whole run
+     - sign-off
+     - +0.049
+     - 0.00
+     - +0.090 (fast, capture and shift)
+     -
+     - 0
+     - 52.7%
+     - release_2.0

@@ -14,17 +14,19 @@ the same workload.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The whole sign-off run of release 2.0
+The design is **not signed off**. The whole sign-off run of the release commit `bdb9aba` (tagged `v2.0`)
 from a clean checkout ends SIGNOFF OPEN with one open check:
 the routing check counts the bond pads of the 42 signal pads as nets above
 Metal5, which is a fault of the check. Every other check passes, DRC, LVS,
 mutants and timing in all four modes at all three corners among them.
-`signoff/pending` lists the open items.
+`signoff/pending` lists the open items. The lock check had nothing to
+compare in that clone, which lay outside the folder of the locked files;
+the same commit passes it on its own.
 
 ## Targets
 
-Figures come from the whole sign-off run of the release commit from a clean
-checkout (`make signoff`, recorded in `runs/release_2.0.rst` and
+Figures come from the whole sign-off run of the release commit `bdb9aba`
+from a clean checkout (`make signoff`, 62 minutes, recorded in `runs/release_2.0.rst` and
 `runs/signoff.csv`), from the bench runs named by their `+test` plusarg, and
 from the records in `runs/`. Timing rests on the kit's Liberty views of the
 SRAM macros, and the metal fill, which lies in the GDS alone, is not in the
