@@ -342,12 +342,9 @@ base layers and not only new metal masks.
 Open items
 ----------
 
-The sign-off has two open items. Neither changes the outline, the pads or
+The sign-off has one open item. It changes neither the outline, the pads nor
 the board timing.
 
-- The locked limits plan 62,000 cells, where the requirements ask for about
-  31,000. The design holds 25,821 synthesized logic cells at 14 equalizer
-  taps, and the size check's bar does not hold it near either figure.
 - The routing check counts the bond pad of each of the 42 signal pads, which
   is on TopMetal2, as a signal net above Metal5. No signal wire runs above
   Metal5, so this is a fault of the check.

@@ -38,10 +38,11 @@ asynchronous resets, which layout buffers. The worst data path is the pilot
 demodulator's amplitude stage, about -0.8 ns before any repair. It met
 timing after placement (see the placement record).
 
-The locked limits give a planned size of 62,000 cells, twice the figure of
-the requirements. The size check's bar of 1.5 times that figure therefore
-does not hold the design near 31,000, and the difference is listed as an
-open item.
+The locked limits gave a planned size of 62,000 cells, twice the figure of
+the requirements, until release 2.1; the size check's bar of 1.5 times that
+figure did not hold the design near 31,000, and the difference was listed as
+an open item. The locked limits now plan 31,000 cells, the requirements'
+figure, and the size check's bar is 1.5 times that.
 
 The figures of this record come from the runs it describes, recorded at
 commit ``650efa0``. The current sign-off figures are in ``runs/signoff.csv`` and
@@ -88,3 +89,9 @@ The planned size stays as corrected at release 1.0, 27,400 at 14 taps. The
 fall of 1,578 cells from release 1.1's 27,399, 5.8%, comes from the removed multiplexers and is
 recorded here with that reason. The design is not padded and ``N_TAPS`` stays
 14. The size check passes at 25,821 (size check of the release 2.0 build).
+
+Against the locked plan of 31,000 cells, the requirements' figure, the design
+holds 25,821 logic cells at the largest equalizer that the requirements allow
+(14 taps), 17% under the plan; the size check passes (size check of the
+release 2.0 build, run again on the new limits: the sign-off command's
+``synth_cells`` is 26,693 with buffers and ties).
