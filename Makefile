@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/eco build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/eco build/spare-reach-fails build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -157,7 +157,7 @@ pad-list-fails: build/final/weaverbird.def
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff power-groups
-signoff: final clock-offset scan-shift four-state pad-list pad-list-fails
+signoff: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the power check's instances grouped by unit and by cell class

@@ -594,6 +594,43 @@ the servo link sit at their pads. The band between the two inner strips,
 745.8 um tall, holds each channel from west to east, with the FIFOs at the
 west pads.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout holds 71 groups of spare cells, so that a small logic change can
+be made in the metal layers alone. A group holds one scan flop with reset
+(sg13g2_sdfrbpq_1) for a new register, two 2-input multiplexers for a select
+and a register enable, one each of NAND2, NOR2, XOR2 and AOI21 for the logic
+around them, an inverter, a buffer, a hold delay cell (sg13g2_dlygate4sd3_1)
+for a new short path and an antenna diode for a long new wire. Its 22 inputs
+are tied to two tie-low cells and one tie-high cell, because Liberty's
+fan-out limit of 8 holds on a tie net too. The flop's data, scan data, scan
+enable and reset pins are tied low, so it is held in reset from power-up,
+its output never toggles and the simulator sees no unknown state. Its clock
+pin is on the ungated core clock, so the tree builder balances it on the
+nearest leaf, and it is on no scan chain. Outputs and the diode are left
+open. The cells are named ``spare_G_KIND_I`` (group, kind, index).
+
+Every logic cell must lie within 150 um of a group along a Manhattan path
+around the strips, whose macros block Metal1 to Metal4 and whose halos and
+gaps hold no rows. In the logic band and the open area west of the strips,
+the groups stand on a diamond lattice with rows 135 um apart and a group
+every 270 um along a row, each row shifted by 135 um, so that every point is
+within 135 um of the lattice. The other 15 um take the spread of a group's
+cells and its offset from the lattice point, and ``make spare-reach``
+measures the routed distance on the layout.
+
+A wrapper channel is 85.7 um deep inside the halo, so a group at half its
+depth reaches 135 - 43 = 92 um along the channel, and the 862 um from the
+outer strip's west end to the core's east edge takes five groups. A lattice
+point on a strip moves to the strip's nearer edge, and groups are added
+where the lattice leaves a row farther than 140 um from a group, at the core
+edges and at the channel mouths. This gives 10 groups in the channels, 52 on
+the lattice and 9 in its holes. Counted as the logic cells are, without
+buffers, delay cells, ties and the diode, a group holds eight logic cells,
+and the 71 groups hold 568, 2.2% of the 25,821. All 994 spare cells take
+13,800 um2, 0.7% of the core.
+
 Power grid
 ----------
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stitch.tcl]
+source [file join [file dirname [info script]] spare_settings.tcl]
 
 set def_file $build_dir/place/$design.def
 if {[info exists ::env(FLOW_DEF)]} {
@@ -288,12 +289,30 @@ proc through_buffers {net} {
     return $loads
 }
 
+# spare flops stay off the chains and out of shift
 set flops {}
+set spares {}
 foreach inst $cells {
-    if {[is_scan_flop $inst]} {
+    if {![is_scan_flop $inst]} {
+        continue
+    }
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+        lappend spares $inst
+    } else {
         lappend flops $inst
     }
 }
+set loose {}
+foreach inst $spares {
+    foreach pin {SCD SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [net_driver $net]}]
+        if {$driver eq "NULL" || ![string match sg13g2_tie* [[$driver getMaster] getName]]} {
+            lappend loose [$inst getName]/$pin
+        }
+    }
+}
+judge [expr {[llength $loose] == 0}] "[llength $spares] spare flops with tied scan pins [lrange $loose 0 4]"
 set chained {}
 set lengths {}
 foreach input $scan_inputs output $scan_outputs {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_corners
-read_db $build_dir/place/$design.odb
+read_db $build_dir/spares/$design.odb
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

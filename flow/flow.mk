@@ -74,16 +74,19 @@ check-floorplan-fails: $(FLOW_BUILD)/place/weaverbird.def
 	    > $(FLOW_BUILD)/place/turned.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro (R0) has its pins" $(FLOW_BUILD)/place/turned.log
 
-# clock trees, routing, and the sealed and filled layout
-$(eval $(call flow_stage,cts,$(FLOW_BUILD)/place/weaverbird.odb $(FLOW_SDC) flow/cts.tcl $(flow_common)))
+# spare cells, clock trees, routing, and the sealed and filled layout
+$(eval $(call flow_stage,spares,$(FLOW_BUILD)/place/weaverbird.odb $(FLOW_SDC) flow/spares.tcl flow/spare_settings.tcl flow/stitch.tcl $(flow_common)))
+$(eval $(call flow_stage,cts,$(FLOW_BUILD)/spares/weaverbird.odb $(FLOW_SDC) flow/cts.tcl $(flow_common)))
 $(eval $(call flow_stage,test_hold,$(FLOW_BUILD)/cts/weaverbird.odb $(wildcard constraints/*.sdc) flow/test_hold.tcl $(flow_common)))
 $(eval $(call flow_stage,route,$(FLOW_BUILD)/test_hold/weaverbird.odb flow/route.tcl $(flow_common)))
 $(eval $(call flow_stage,final,$(FLOW_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
 
+$(FLOW_BUILD)/spares/weaverbird.def: $(FLOW_BUILD)/spares/weaverbird.odb
 $(FLOW_BUILD)/cts/weaverbird.def: $(FLOW_BUILD)/cts/weaverbird.odb
 $(FLOW_BUILD)/final/weaverbird.def $(FLOW_BUILD)/final/weaverbird.gds: $(FLOW_BUILD)/final/weaverbird.odb
 
-.PHONY: cts test_hold route final clock-offset clock-offset-fails picture-routed
+.PHONY: spares cts test_hold route final clock-offset clock-offset-fails picture-routed
+spares: $(FLOW_BUILD)/spares/weaverbird.odb
 cts: $(FLOW_BUILD)/cts/weaverbird.odb
 test_hold: $(FLOW_BUILD)/test_hold/weaverbird.odb
 route: $(FLOW_BUILD)/route/weaverbird.odb
@@ -130,3 +133,27 @@ picture-routed: runs/routed.png
 runs/routed.png: $(FLOW_BUILD)/final/weaverbird.def flow/picture.tcl
 	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl \
 	    > $(FLOW_BUILD)/final/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/final/picture.log; exit 1; }
+
+# every logic cell within reach of a spare group, measured around the strips
+SPARE_DEF ?= $(FLOW_BUILD)/spares/weaverbird.def
+SPARE_REACH ?= 150
+SPARE_LEF := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+    $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/,RM_IHPSG13_1P_256x32_c2_bm_bist.lef RM_IHPSG13_1P_256x16_c2_bm_bist.lef)
+SPARE_RUN := python3 flow/spare_reach.py $(addprefix --lef ,$(SPARE_LEF)) --reach $(SPARE_REACH)
+
+.PHONY: spare-reach spare-reach-fails picture-spares
+spare-reach: $(SPARE_DEF)
+	$(SPARE_RUN) $<
+
+picture-spares: runs/spares.png
+
+runs/spares.png: $(SPARE_DEF) flow/spare_reach.py
+	$(SPARE_RUN) $< --picture $@
+
+# it must fail on a copy without the middle group of the north wrapper channel
+spare-reach-fails: $(SPARE_DEF)
+	mkdir -p $(FLOW_BUILD)/spare-reach-fails
+	sed '/^ *- spare_2_/d' $< > $(FLOW_BUILD)/spare-reach-fails/weaverbird.def
+	! cmp -s $< $(FLOW_BUILD)/spare-reach-fails/weaverbird.def
+	! $(SPARE_RUN) $(FLOW_BUILD)/spare-reach-fails/weaverbird.def > $(FLOW_BUILD)/spare-reach-fails/reach.log 2>&1
+	grep "^FAIL: .* logic cells lie farther than $(SPARE_REACH) um from a group" $(FLOW_BUILD)/spare-reach-fails/reach.log

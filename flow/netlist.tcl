@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage place 0
+load_stage spares 0
 
 # bond pads carry no logic and have no simulation model
 file mkdir $build_dir/scansim

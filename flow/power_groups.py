@@ -3,7 +3,9 @@
 Flops, clock gates and other named cells take the unit of their instance
 name. Synthesis leaves gates without a hierarchical name, so each unnamed cell
 is given to the units of the registers that its output reaches, and a clock
-tree cell is split over the units of the sinks below it.
+tree cell is split over the units of the sinks below it. The spare cells are
+a class and a unit of their own, so the unit also takes the share of the
+clock tree that drives the spare flops.
 """
 import argparse
 import collections
@@ -20,11 +22,14 @@ MACRO = re.compile(r"RM_IHPSG13")
 FILL = re.compile(r"sg13g2_(fill|decap|antenna)")
 CLOCK_TREE = re.compile(r"(^|\.)(clkbuf|clkload)|clock_root|^sram_clock|^sram_bist_clock|_clkbuf_")
 DELAY_CHAIN = re.compile(r"^wrapper_delay")
+SPARE = re.compile(r"^spare_\d+_")
 
-CLASSES = ["flops", "clock gates", "clock tree", "delay chains", "logic", "fill and antenna", "macros", "pads"]
+CLASSES = ["flops", "clock gates", "clock tree", "delay chains", "logic", "spares", "fill and antenna", "macros", "pads"]
 
 
 def cell_class(name, cell):
+    if SPARE.search(name):
+        return "spares"
     if PAD.search(cell):
         return "pads"
     if MACRO.search(cell):
@@ -45,6 +50,8 @@ def cell_class(name, cell):
 def named_unit(name, depth):
     if name.startswith("u_pad_") or name.startswith("IO_") or name.startswith("bond"):
         return "pads"
+    if SPARE.search(name):
+        return "spares"
     parts = name.split(".")
     if len(parts) < 2 or parts[0] != "u_core":
         return None

@@ -11,7 +11,7 @@ STDCELL_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p0
 
 netlist: $(PLACED_NETLIST)
 
-$(PLACED_NETLIST): $(FLOW_BUILD)/place/weaverbird.odb flow/netlist.tcl flow/settings.tcl flow/setup.tcl
+$(PLACED_NETLIST): $(FLOW_BUILD)/spares/weaverbird.odb flow/netlist.tcl flow/settings.tcl flow/setup.tcl
 	@mkdir -p $(@D)
 	$(PNR) -exit flow/netlist.tcl > $(SCAN_BUILD)/netlist.log 2>&1 \
 	    || { tail -20 $(SCAN_BUILD)/netlist.log; exit 1; }
@@ -21,7 +21,7 @@ $(SCAN_MODELS): $(STDCELL_LIBERTY)
 	@mkdir -p $(@D)
 	yosys -q -p 'read_liberty -ignore_miss_func $<; write_verilog -noattr $@'
 
-# scan shift through every chain of the placed netlist
+# scan shift through every chain of the placed netlist with its spare cells
 scan-shift: $(PLACED_NETLIST) $(SCAN_MODELS)
 	$(SCAN_RUN) $(PLACED_NETLIST) $(SCAN_LOG) $(SCAN_MODELS) $(SCAN_BUILD)/chains
 
@@ -40,6 +40,7 @@ scan-shift-fails: $(PLACED_NETLIST) $(SCAN_MODELS)
 	grep "^FAIL: the simulation failed" $(SCAN_BUILD)/swapped.log
 
 # no control output is X or Z after reset, on the RTL and on the placed netlist
+# with its spare cells
 four-state: $(PLACED_NETLIST)
 	tools/four_state.sh $(SCAN_BUILD)/four-state-rtl rtl $(RTL)
 	tools/four_state.sh $(SCAN_BUILD)/four-state-netlist netlist $(PLACED_NETLIST)

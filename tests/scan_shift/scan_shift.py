@@ -14,6 +14,7 @@ CHAIN_LINE = re.compile(
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$", re.S)
 PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUT_PINS = {"Y", "X", "Q", "GCLK", "p2c"}
+SPARE = re.compile(r"^spare_\d+_")
 
 # bit of the bench's scan_in and fmt_data for each scan pad
 SCAN_INPUTS = {"afe_a_sample_0": 0, "afe_a_sample_1": 1, "afe_b_sample_0": 2, "afe_b_sample_1": 3}
@@ -115,7 +116,9 @@ def main():
         for pin, net in connections.items():
             if pin in OUTPUT_PINS:
                 drivers[net] = name
-    flops = [name for name in cells if "SCD" in pins[name]]
+    # spare flops hold their scan pins tied and stay off the chains
+    spares = [name for name in cells if "SCD" in pins[name] and SPARE.match(name)]
+    flops = [name for name in cells if "SCD" in pins[name] and name not in spares]
 
     # a chain whose first flop takes the falling edge shifts in one cycle less
     plusargs = [f"+verilator+seed+{arguments.seed}", "+verilator+rand+reset+2"]
@@ -136,7 +139,7 @@ def main():
 
     lengths = [chain["length"] for chain in chains]
     spread = (max(lengths) - min(lengths)) / min(lengths)
-    print(f"scan shift: {len(flops)} scan flops in {arguments.netlist}, "
+    print(f"scan shift: {len(flops)} scan flops and {len(spares)} spare flops in {arguments.netlist}, "
           f"{sum(lengths)} in the chains of {arguments.stitch_log}")
     for chain in chains:
         edge = "falling" if chain["falling"] else "rising"

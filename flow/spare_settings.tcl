@@ -1,0 +1,32 @@
+# spare cell groups
+set spare_prefix spare
+
+# kind, cell and count of each group's cells, the flop first so that its reset
+# lands on a tie-low net
+set spare_mix {
+    flop sg13g2_sdfrbpq_1 1
+    mux sg13g2_mux2_1 2
+    nand sg13g2_nand2_1 1
+    nor sg13g2_nor2_1 1
+    xor sg13g2_xor2_1 1
+    aoi sg13g2_a21oi_1 1
+    inv sg13g2_inv_1 1
+    buf sg13g2_buf_1 1
+    delay sg13g2_dlygate4sd3_1 1
+    diode sg13g2_antennanp 1}
+
+# The 22 tied inputs of a group need three tie cells, because Liberty's
+# fan-out limit of 8 holds on the tie nets too. They are filled in this order.
+set spare_ties {tielo sg13g2_tielo L_LO tielo sg13g2_tielo L_LO tiehi sg13g2_tiehi L_HI}
+set spare_tie_fanout 8
+
+# Every row must lie within the cover of a group's target, which leaves 10 um
+# of the 150 um reach to the spread of a group and its offset from the target.
+set spare_cover 140.0
+set spare_pitch 135.0
+set spare_phases 4
+
+# free room is looked up in bins of this size, this far around each target
+set spare_bin 5.0
+set spare_search 30.0
+set spare_group_width 20.0

@@ -89,6 +89,8 @@ commands that rebuild them.
     make place       # floorplan, macros, scan, power grid and placement
     make bench       # the locked testbench under the sign-off command
     make units       # unit benches; make units-fails runs them on planted faults
+    make spares      # spare cell groups on the placed design
+    make spare-reach # every logic cell within 150 um of a spare group, around the strips
     make final       # clock trees, test-mode hold, routing, fill, seal ring and GDS
     make signoff     # release 2.0 to GDS, with every sign-off check and the project's own
                      # (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
