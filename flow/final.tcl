@@ -53,7 +53,11 @@ set ::env(PDK) ihp-sg13g2
 set ::env(KLAYOUT_PATH) $kit_klayout
 exec klayout -n sg13g2 -zz -r $kit_klayout/tech/scripts/sealring.py \
     -rd width=$die -rd height=$die -rd output=$build_dir/final/sealring.gds >@ stdout 2>@ stderr
+set fill_options {}
+if {[info exists ::env(FLOW_FILL_FROM)]} {
+    set fill_options [list --fill-from $::env(FLOW_FILL_FROM) --fill-layers $::env(FLOW_FILL_LAYERS)]
+}
 exec $::env(PYTHON_EXE) [file join [file dirname [info script]] gds.py] \
     --def $build_dir/final/$design.def --top $design --lef {*}$lef_files --gds {*}$gds_files \
     --map $layer_map --seal $build_dir/final/sealring.gds --seal-offset $seal_ring_offset \
-    --out $build_dir/final/$design.gds >@ stdout 2>@ stderr
+    {*}$fill_options --out $build_dir/final/$design.gds >@ stdout 2>@ stderr

@@ -10,7 +10,10 @@ parser.add_argument("--map", required=True)
 parser.add_argument("--seal", required=True)
 parser.add_argument("--seal-offset", type=float, required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--fill-from", help="GDS whose fill is kept on every layer not in --fill-layers")
+parser.add_argument("--fill-layers", default="", help="GDS layer numbers filled again, comma separated")
 args = parser.parse_args()
+refill = {int(number) for number in args.fill_layers.split(",") if number}
 
 # layout from the DEF, cells from their GDS
 options = db.LoadLayoutOptions()
@@ -165,6 +168,25 @@ for cell in layout.each_cell():
     elif cell.name.startswith(("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         ring_cells.add(cell.cell_index())
         ring_cells.update(cell.called_cells())
+# after a metal-only change the base's fill stays on the layers that did not change
+base_top = None
+if args.fill_from:
+    base = db.Layout()
+    base.read(args.fill_from)
+    base_top = base.cell(args.top)
+    if base_top is None or base.dbu != layout.dbu:
+        raise SystemExit(f"gds: {args.fill_from} has no cell {args.top} on this database unit")
+
+
+def kept_fill(number):
+    if base_top is None or number in refill:
+        return False
+    shapes = base_top.shapes(base.layer(number, 22))
+    top.shapes(layer(number, 22)).insert(shapes)
+    print(f"gds: layer {number}: {shapes.size()} fill shapes kept from {args.fill_from}", flush=True)
+    return True
+
+
 margin = dbu(2.0)
 metal_free = inside - macros.merged().sized(margin)
 free = device_inside - macros.merged().sized(margin) - ring.merged().sized(margin)
@@ -183,6 +205,8 @@ metals = [
 # Metal1 stays out of the rows, whose cells use it. Small squares then go into
 # the gaps that the first tiles leave.
 for number, width, height, pitch_x, pitch_y, space in metals:
+    if kept_fill(number):
+        continue
     metal = drawn(number, routing_cells | ring_cells)
     keep_out = metal.sized(dbu(space))
     if number == 8:
@@ -209,12 +233,16 @@ for number, width, height, pitch_x, pitch_y, space in metals:
 # GatPoly bars of 5.0 x 3.4 um, then 1.1 um to the next row of Activ. Over these
 # strips that is 30% Activ and 33% GatPoly; the row cells' own GatPoly alone
 # leaves the die under the 15% global GatPoly density.
-keep_out = outlines.sized(dbu(1.1))
-activ = grid(free, keep_out, 4.4, 3.4, 5.6, 9.0)
-top.shapes(layer(1, 22)).insert(activ)
-poly = grid(free, keep_out, 5.0, 3.4, 5.8, 9.0, 4.5)
-top.shapes(layer(5, 22)).insert(poly)
-print(f"gds: Activ {activ.count()} and GatPoly {poly.count()} fill shapes")
+if base_top is not None and not refill & {1, 5}:
+    kept_fill(1)
+    kept_fill(5)
+else:
+    keep_out = outlines.sized(dbu(1.1))
+    activ = grid(free, keep_out, 4.4, 3.4, 5.6, 9.0)
+    top.shapes(layer(1, 22)).insert(activ)
+    poly = grid(free, keep_out, 5.0, 3.4, 5.8, 9.0, 4.5)
+    top.shapes(layer(5, 22)).insert(poly)
+    print(f"gds: Activ {activ.count()} and GatPoly {poly.count()} fill shapes")
 
 # cells of the libraries that the design does not use
 for cell in list(layout.top_cells()):
