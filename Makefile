@@ -153,11 +153,13 @@ pad-list-fails: build/final/weaverbird.def
 	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
 	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
 
-# every check, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv
+# every check of the base and then of the ECO chip, from the RTL to the sealed
+# GDS; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-.PHONY: signoff power-groups
-signoff: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails
+.PHONY: signoff signoff-base power-groups
+signoff: signoff-base signoff-eco
+
+signoff-base: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the power check's instances grouped by unit and by cell class
@@ -174,7 +176,7 @@ bench-ci:
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci place equiv-placed early-placed check-floorplan
+ci: bench-ci eco-bench place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work began, and
 the cases below were worked through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Rows D1 to D10 come from the first review of the plan, rows R1 to R4
-from a second one, and rows P1 to P3 from the review of release 2.0's power
-changes. Bench runs are named by their ``+test`` plusarg.
+from a second one, rows P1 to P3 from the review of release 2.0's power
+changes, and rows S1 to S4 from the review of release 2.1's spare cells and
+metal-only change. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -179,3 +180,51 @@ changes. Bench runs are named by their ``+test`` plusarg.
        recorded with its reason in the sizing record, and the design is not
        padded.
      - sign-off size check; sizing record, section "Release 2.0"
+   * - S1
+     - The new register joins the synchronized core reset, ``scan_en`` and
+       the SPI write data bit 4, each routed for well over 100 um on five
+       layers in the base. A router held to Metal1 to Metal3 routes such a
+       net again in full and removes its Via3, Metal4, Via4 and Metal5
+       shapes, so the upper masks change.
+     - high
+     - The ECO edits the wiring instead of routing touched nets again. Every
+       existing shape of a touched net stays, a net is cut only at a sink's
+       pin access below Via3, and new Metal1 to Metal3 wiring joins a point
+       of the net on those layers.
+     - the ECO configuration's frozen check, with the base layers and every
+       layer from Via3 up held; the ECO record's list of changed layers
+   * - S2
+     - The strips block Metal1 to Metal4, so ECO wiring cannot cross them. A
+       regular grid of spare groups leaves the middle of a two-macro outer
+       channel more than 150 um from any group, and a wrapper register there
+       has no spare within reach.
+     - medium
+     - Reach is measured as a route around the strips. Groups stand inside
+       each outer channel, at least one beside each macro, as well as over
+       the logic band, and the ECO chooses spares by routed distance.
+     - ``make spare-reach`` (largest routed distance from a logic cell to a
+       group) and ``make spare-reach-fails``; the spare cells record and its
+       picture
+   * - S3
+     - With IRQ_LOW set and nothing pending, the chip drives ``irq`` high. A
+       second device on a wired active-low line pulls it low, the two
+       drivers fight and that device's interrupt is lost. No metal change
+       can add an enable to the output pad.
+     - medium
+     - None in the pad ring, which stays that of release 2.0. The interface
+       chapter states that ``irq`` is push-pull, that an active-low board
+       gives it a line of its own, and that the line reads as asserted from
+       the assertion of ``rst_n``.
+     - the interface chapter; bench run ``irq_polarity``, which checks
+       ``irq`` during and right after reset in both polarities
+   * - S4
+     - A spare flop with a tied clock must be joined to a clock net by the
+       ECO. Under the CONTROL gate a 150 um stub doubles the gate's load,
+       delays every flop of the bank and costs hold at the fast corner.
+     - low
+     - The spare flops' clock pins are on the nearest ``core_clk`` leaf in
+       the base, so the tree builder balances them, and IRQ_LOW is written
+       on the ungated clock with its own hold multiplexer. The ECO does not
+       touch the clock tree.
+     - the ECO configuration's frozen check of the clock tree, and its
+       timing in every mode at every corner

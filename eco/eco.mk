@@ -1,22 +1,24 @@
-# A functional ECO: a patch of the sources, applied to a copy, and its logic
-# put into a routed database of the main flow. The patched sources and every
-# ECO result live under build/eco, and the main results stay where they are.
-# make signoff-eco ECO_PATCH=eco/NAME.patch ECO_CONFIG=signoff/NAME.toml [ECO_BASE=...]
-# The configuration holds the ECO's frozen table and its targets as goals.
-ECO_PATCH ?=
-ECO_CONFIG ?=
+# A metal-only ECO: a patch of the sources, applied to a copy, and its logic
+# mapped onto the spare cells of the routed base by wiring alone. The patched
+# sources and every ECO result live under build/eco, and the base's results
+# stay where they are. The configuration holds the ECO's frozen table and its
+# targets as goals.
+ECO_PATCH ?= eco/irq_polarity.patch
+ECO_CONFIG ?= signoff/weaverbird_eco.toml
 ECO_BASE ?= build/final/weaverbird.odb
+ECO_BASE_DEF ?= build/final/weaverbird.def
+ECO_BASE_GDS ?= build/final/weaverbird.gds
 ECO_BASE_NETLIST ?= build/synth/weaverbird.v
-ECO_PREFIX ?= eco
+ECO_BASE_STITCH ?= build/place/place.log
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_NETLIST := $(ECO_BUILD)/synth/weaverbird.v
-ECO_BASE_FILES := $(sort $(shell find rtl tb tests -type f)) design.json
+ECO_BASE_FILES := $(sort $(shell find rtl tb tests doc -type f)) design.json
 ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-sources eco-synth eco-equiv eco eco-final eco-bench eco-clock-offset eco-scan-shift \
-    eco-four-state eco-pad-list eco-picture signoff-eco
+    eco-four-state eco-pad-list signoff-eco eco-plan eco-wire-check-fails
 
 # the main sources with the patch applied
 $(ECO_BUILD)/sources.sha: FORCE
@@ -39,33 +41,76 @@ $(ECO_NETLIST): $(ECO_BUILD)/synth/inputs.sha
 
 eco-synth: $(ECO_NETLIST)
 
-# the patch on the routed base database, then its seal ring, fill and GDS
-ECO_INPUTS := $(ECO_BASE) $(ECO_BASE_NETLIST) $(ECO_NETLIST) flow/eco.tcl \
-    flow/eco_patch.py flow/eco_settings.tcl flow/stitch.tcl $(flow_common)
+# the patch's logic mapped onto spare cells: the base's netlist, the state of
+# each spare input on its tie net, then the list of wiring edits
+ECO_PLAN := $(ECO_BUILD)/plan
+ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(SPARE_LEF)
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+ECO_PLAN_INPUTS := $(ECO_BASE) $(ECO_BASE_DEF) $(ECO_BASE_NETLIST) $(ECO_BASE_STITCH) $(ECO_NETLIST) \
+    flow/eco_plan.tcl flow/eco_spares.py flow/eco_logic.py flow/eco_wire.py $(flow_common)
 
-$(ECO_BUILD)/route/inputs.sha256: $(ECO_INPUTS) FORCE
+$(ECO_PLAN)/inputs.sha256: $(ECO_PLAN_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_INPUTS) > $@.new
+	@sha256sum $(ECO_PLAN_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_PLAN)/edits.txt: $(ECO_PLAN)/inputs.sha256
+	@echo "flow: eco plan"
+	ECO_START=$(ECO_BASE) FLOW_BUILD=$(ECO_BUILD) $(PNR) -exit flow/eco_plan.tcl > $(ECO_PLAN)/start.log 2>&1 \
+	    || { tail -20 $(ECO_PLAN)/start.log; exit 1; }
+	python3 flow/eco_wire.py pins --base $(ECO_BASE_DEF) --prefix spare_ --also SCD \
+	    --lef $(ECO_LEF) --out $(ECO_PLAN)/pins.txt
+	python3 flow/eco_spares.py --old $(ECO_BASE_NETLIST) --new $(ECO_NETLIST) --start $(ECO_PLAN)/start.v \
+	    --def $(ECO_BASE_DEF) $(addprefix --lef ,$(ECO_LEF)) $(addprefix --liberty ,$(ECO_LIBERTY)) \
+	    --stitch-log $(ECO_BASE_STITCH) --pins $(ECO_PLAN)/pins.txt --out $@ > $(ECO_PLAN)/plan.log \
+	    || { cat $(ECO_PLAN)/plan.log; exit 1; }
+	@grep -v "^stitch" $(ECO_PLAN)/plan.log
+
+eco-plan: $(ECO_PLAN)/edits.txt
+
+# the wiring edits on the routed base, then its seal ring, and fill again on
+# the layers that changed
+ECO_WIRE_INPUTS := $(ECO_PLAN)/edits.txt $(ECO_BASE_DEF) flow/eco_wire.tcl flow/eco_wire.py flow/eco_wire_check.py $(flow_common)
+ECO_WIRE_ENV = FLOW_BUILD=$(ECO_BUILD) ECO_WIRE_BASE=$(ECO_BASE_DEF) ECO_WIRE_EDITS=$(ECO_PLAN)/edits.txt
+
+$(ECO_BUILD)/route/inputs.sha256: $(ECO_WIRE_INPUTS) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_WIRE_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD)/route/weaverbird.odb: $(ECO_BUILD)/route/inputs.sha256
-	@echo "flow: eco"
-	@mkdir -p $(ECO_BUILD)/place
+	@echo "flow: eco wire"
+	@mkdir -p $(ECO_BUILD)/wire
+	@rm -f $(ECO_BUILD)/wire/avoid.txt
 	@start=$$(date +%s); \
-	ECO_START=$(ECO_BASE) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_PREFIX=$(ECO_PREFIX) ECO_PATCH=$(ECO_BUILD)/patch.txt ECO_NETLIST=$(ECO_NETLIST) \
-	FLOW_BUILD=$(ECO_BUILD) $(PNR) -exit flow/eco.tcl > $(ECO_BUILD)/place/eco.log 2>&1 \
-	    || { tail -20 $(ECO_BUILD)/place/eco.log; exit 1; }; \
-	echo "flow: eco took $$(( $$(date +%s) - start )) s"
+	for round in 1 2 3; do \
+	    $(ECO_WIRE_ENV) ECO_WIRE_STEP=route $(PNR) -exit flow/eco_wire.tcl > $(ECO_BUILD)/wire/route.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/wire/route.log; exit 1; }; \
+	    $(ECO_WIRE_ENV) ECO_WIRE_STEP=check $(PNR) -exit flow/eco_wire.tcl > $(ECO_BUILD)/wire/check.log 2>&1 && break; \
+	    echo "flow: eco wire round $$round: $$(grep "^eco_wire: .* router violations" $(ECO_BUILD)/wire/check.log)"; \
+	    if [ $$round -eq 3 ] || [ ! -s $(ECO_BUILD)/wire/avoid.txt ]; then tail -20 $(ECO_BUILD)/wire/check.log; exit 1; fi; \
+	done; \
+	echo "flow: eco wire took $$(( $$(date +%s) - start )) s"
+	@grep -h "^cut:\|^splice:\|^eco_wire" $(ECO_BUILD)/wire/route.log $(ECO_BUILD)/wire/check.log
 
-$(ECO_BUILD)/final/inputs.sha256: $(ECO_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common) FORCE
+$(ECO_BUILD)/route/weaverbird.def $(ECO_BUILD)/route/weaverbird.v: $(ECO_BUILD)/route/weaverbird.odb
+
+ECO_FINAL_INPUTS := $(ECO_BUILD)/route/weaverbird.odb $(ECO_BASE_GDS) flow/final.tcl flow/gds.py $(flow_common)
+
+$(ECO_BUILD)/final/inputs.sha256: $(ECO_FINAL_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(ECO_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common) > $@.new
+	@sha256sum $(ECO_FINAL_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Metal1 to Metal3 are GDS layers 8, 10 and 30
 $(ECO_BUILD)/final/weaverbird.odb: $(ECO_BUILD)/final/inputs.sha256
 	@echo "flow: eco final"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO_BUILD) $(PNR) -exit flow/final.tcl > $(ECO_BUILD)/final/final.log 2>&1 \
+	FLOW_BUILD=$(ECO_BUILD) FLOW_FILL_FROM=$(ECO_BASE_GDS) FLOW_FILL_LAYERS=8,10,30 \
+	$(PNR) -exit flow/final.tcl > $(ECO_BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/final/final.log; exit 1; }; \
 	echo "flow: eco final took $$(( $$(date +%s) - start )) s"
 
@@ -73,6 +118,17 @@ $(ECO_BUILD)/final/weaverbird.def $(ECO_BUILD)/final/weaverbird.gds: $(ECO_BUILD
 
 eco: $(ECO_BUILD)/route/weaverbird.odb
 eco-final: $(ECO_BUILD)/final/weaverbird.odb
+
+# the check of the edit rules must fail on a copy of the result with one
+# Metal4 segment of an untouched net moved by a track
+eco-wire-check-fails: $(ECO_BUILD)/route/weaverbird.def
+	awk 'NR == FNR { touched[$$1] = 1; next } /^    - / { net = $$2 } \
+	    !done && !touched[net] && /^      NEW Metal4 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ { $$4 += 480; done = 1; \
+	    $$0 = "      " $$0 } { print }' $(ECO_BUILD)/wire/nets.txt $< > $(ECO_BUILD)/wire/moved.def
+	! cmp -s $< $(ECO_BUILD)/wire/moved.def
+	! $(ECO_WIRE_ENV) ECO_WIRE_STEP=compare ECO_WIRE_RESULT=$(ECO_BUILD)/wire/moved.def $(PNR) -exit flow/eco_wire.tcl \
+	    > $(ECO_BUILD)/wire/moved.log 2>&1
+	grep "^FAIL: untouched net .* changed its wiring" $(ECO_BUILD)/wire/moved.log
 
 # the routed ECO netlist, proved equal to the patched RTL
 ECO_EQUIV_RUN = $(EQUIV_SCRIPT) $(ECO_BUILD)/equiv/run $(ECO_BUILD)/route/weaverbird.v $(ECO_BUILD)/synth/stages $(ECO_RTL)
@@ -84,7 +140,6 @@ eco-equiv: $(ECO_BUILD)/route/weaverbird.odb
 
 # the patched testbench on the patched RTL
 eco-bench: $(ECO_DESIGN)
-	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the ECO's sign-off configuration))
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
 
 # the checks of the layout that sign-off does not make, on the ECO chip
@@ -94,7 +149,7 @@ eco-clock-offset: $(ECO_BUILD)/final/weaverbird.def
 ECO_SCAN := $(ECO_BUILD)/scansim
 
 eco-scan-shift: $(ECO_BUILD)/route/weaverbird.odb $(SCAN_MODELS)
-	$(SCAN_RUN) $(ECO_BUILD)/route/weaverbird.v $(ECO_BUILD)/place/eco.log $(SCAN_MODELS) $(ECO_SCAN)/chains
+	$(SCAN_RUN) $(ECO_BUILD)/route/weaverbird.v $(ECO_PLAN)/plan.log $(SCAN_MODELS) $(ECO_SCAN)/chains
 
 eco-four-state: $(ECO_BUILD)/route/weaverbird.odb
 	tools/four_state.sh $(ECO_SCAN)/four-state-rtl rtl $(ECO_RTL)
@@ -108,13 +163,5 @@ eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	cmp $(ECO_BUILD)/pad_list_base.txt $(ECO_BUILD)/pad_list_eco.txt
 	@echo "pad list: the pads of the ECO chip are those of the base"
 
-# the register file's area before and after the change
-ECO_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-
-eco-picture: $(ECO_BUILD)/final/weaverbird.def build/final/weaverbird.def flow/eco_picture.py
-	python3 flow/eco_picture.py --before build/final/weaverbird.def --after $(ECO_BUILD)/final/weaverbird.def \
-	    --lef $(ECO_LEF) --out-before runs/eco_before.png --out-after runs/eco_after.png
-
-signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list
-	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the ECO's sign-off configuration))
+signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list eco-wire-check-fails
 	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)

@@ -1,6 +1,6 @@
-"""Copy the sources of release 1.0 into a folder and apply an ECO patch there.
+"""Copy the sources of the base into a folder and apply an ECO patch there.
 
-The copy holds rtl/, tb/, tests/ and design.json. After the patch, the paths in
+The copy holds rtl/, tb/, tests/, doc/ and design.json. After the patch, the paths in
 the copied design.json are rewritten to lie under the folder, so that the
 sign-off configuration of the ECO reads the patched RTL and testbench.
 """
@@ -19,7 +19,7 @@ args = parser.parse_args()
 if args.out.exists():
     shutil.rmtree(args.out)
 args.out.mkdir(parents=True)
-for name in ("rtl", "tb", "tests"):
+for name in ("rtl", "tb", "tests", "doc"):
     shutil.copytree(name, args.out / name)
 shutil.copy("design.json", args.out / "design.json")
 

@@ -54,6 +54,71 @@ def read_def(path):
     return rows, cells, nets
 
 
+class Grid:
+    """Open grid squares over the cell rows, where no macro stands, and the
+    Manhattan spread over them that gives routed distances around the strips."""
+
+    def __init__(self, rows, cells, masters, step):
+        self.left = min(x for x, y, length in rows)
+        self.bottom = min(y for x, y, length in rows)
+        heights = sorted({y for x, y, length in rows})
+        height = min(b - a for a, b in zip(heights, heights[1:]))
+        right = max(x + length for x, y, length in rows)
+        top = max(y for x, y, length in rows) + height
+        self.step = step
+        columns = int(numpy.ceil((right - self.left) / step))
+        lines = int(numpy.ceil((top - self.bottom) / step))
+        centres_x = self.left + (numpy.arange(columns) + 0.5) * step
+        centres_y = self.bottom + (numpy.arange(lines) + 0.5) * step
+        self.free = numpy.zeros((lines, columns), dtype=bool)
+        for x, y, length in rows:
+            self.free[numpy.ix_((centres_y >= y) & (centres_y < y + height),
+                                (centres_x >= x) & (centres_x < x + length))] = True
+        for name, master, x, y, orient in cells:
+            kind, width, tall = masters[master]
+            if orient in ("E", "W", "FE", "FW"):
+                width, tall = tall, width
+            if kind == "BLOCK":
+                self.free[numpy.ix_((centres_y > y) & (centres_y < y + tall),
+                                    (centres_x > x) & (centres_x < x + width))] = False
+
+    def index(self, x, y):
+        lines, columns = self.free.shape
+        return (min(lines - 1, max(0, int((y - self.bottom) / self.step))),
+                min(columns - 1, max(0, int((x - self.left) / self.step))))
+
+    def spread(self, distance, owner):
+        """Grows every square with a distance of 0 one step a round over the
+        open squares, marking each with its rounds and the owner it came from."""
+        frontier = distance == 0
+        rounds = 0
+        while frontier.any():
+            rounds += 1
+            reached = numpy.zeros_like(frontier)
+            for axis, shift in ((0, 1), (0, -1), (1, 1), (1, -1)):
+                moved = numpy.roll(frontier, shift, axis)
+                source = numpy.roll(owner, shift, axis)
+                if axis == 0:
+                    edge = (0 if shift > 0 else -1, slice(None))
+                else:
+                    edge = (slice(None), 0 if shift > 0 else -1)
+                moved[edge] = False
+                new = moved & self.free & (distance < 0)
+                distance[new] = rounds
+                owner[new] = source[new]
+                reached |= new
+            frontier = reached
+
+    def distances(self, x, y):
+        """Routed distance in um from one point to every square, -1 where unreached."""
+        distance = numpy.full(self.free.shape, -1, dtype=numpy.int32)
+        owner = numpy.zeros(self.free.shape, dtype=numpy.int32)
+        j, i = self.index(x, y)
+        distance[j, i] = 0
+        self.spread(distance, owner)
+        return numpy.where(distance >= 0, distance * self.step, -1.0)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -74,23 +139,9 @@ def main():
     if missing:
         sys.exit(f"FAIL: no LEF size for {', '.join(missing[:5])}")
 
-    left = min(x for x, y, length in rows)
-    bottom = min(y for x, y, length in rows)
-    heights = sorted({y for x, y, length in rows})
-    height = min(b - a for a, b in zip(heights, heights[1:]))
-    right = max(x + length for x, y, length in rows)
-    top = max(y for x, y, length in rows) + height
-    step = args.grid
-    columns = int(numpy.ceil((right - left) / step))
-    lines = int(numpy.ceil((top - bottom) / step))
-    centres_x = left + (numpy.arange(columns) + 0.5) * step
-    centres_y = bottom + (numpy.arange(lines) + 0.5) * step
-
-    # open where a row lies and no macro stands
-    free = numpy.zeros((lines, columns), dtype=bool)
-    for x, y, length in rows:
-        free[numpy.ix_((centres_y >= y) & (centres_y < y + height),
-                       (centres_x >= x) & (centres_x < x + length))] = True
+    grid = Grid(rows, cells, masters, args.grid)
+    free, step, left, bottom = grid.free, grid.step, grid.left, grid.bottom
+    lines, columns = free.shape
     macros = []
     groups = defaultdict(list)
     kinds = defaultdict(list)
@@ -102,7 +153,6 @@ def main():
             width, tall = tall, width
         if kind == "BLOCK":
             macros.append((x, y, x + width, y + tall))
-            free[numpy.ix_((centres_y > y) & (centres_y < y + tall), (centres_x > x) & (centres_x < x + width))] = False
             continue
         if kind != "CORE":
             continue
@@ -140,9 +190,7 @@ def main():
             print(f"FAIL: spare flop {name} has no clock")
             failed = True
 
-    def index(x, y):
-        return (min(lines - 1, max(0, int((y - bottom) / step))),
-                min(columns - 1, max(0, int((x - left) / step))))
+    index = grid.index
 
     # every group spreads at once, one grid step a round
     distance = numpy.full((lines, columns), -1, dtype=numpy.int32)
@@ -158,24 +206,7 @@ def main():
             sys.exit(1)
         distance[j, i] = 0
         owner[j, i] = group
-    frontier = distance == 0
-    rounds = 0
-    while frontier.any():
-        rounds += 1
-        reached = numpy.zeros_like(frontier)
-        for axis, shift in ((0, 1), (0, -1), (1, 1), (1, -1)):
-            moved = numpy.roll(frontier, shift, axis)
-            source = numpy.roll(owner, shift, axis)
-            if axis == 0:
-                edge = (0 if shift > 0 else -1, slice(None))
-            else:
-                edge = (slice(None), 0 if shift > 0 else -1)
-            moved[edge] = False
-            new = moved & free & (distance < 0)
-            distance[new] = rounds
-            owner[new] = source[new]
-            reached |= new
-        frontier = reached
+    grid.spread(distance, owner)
 
     worst = None
     unreached = []

@@ -116,8 +116,10 @@ def main():
         for pin, net in connections.items():
             if pin in OUTPUT_PINS:
                 drivers[net] = name
-    # spare flops hold their scan pins tied and stay off the chains
-    spares = [name for name in cells if "SCD" in pins[name] and SPARE.match(name)]
+    # spare flops hold their scan pins tied and stay off the chains, until a
+    # change takes one into use
+    spares = [name for name in cells if "SCD" in pins[name] and SPARE.match(name)
+              and "_tie" in pins[name].get("SCE", "")]
     flops = [name for name in cells if "SCD" in pins[name] and name not in spares]
 
     # a chain whose first flop takes the falling edge shifts in one cycle less
