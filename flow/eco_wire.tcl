@@ -73,7 +73,6 @@ if {$wire_step eq "route"} {
     # Each new pin of a routed net gets a connector net of its own, from the
     # pin to a block pin on the nearest Metal1 to Metal3 wiring of the net.
     # Nets without wiring are routed whole.
-    set nets {}
     set connectors {}
     set terminals {}
     foreach join $joins {
@@ -106,15 +105,11 @@ if {$wire_step eq "route"} {
         $bpin setPlacementStatus FIRM
         lappend connectors $connector
         lappend terminals $bterm
-        lappend nets [get_nets [$connector getName]]
     }
     foreach name $routed {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             error "eco_wire: no net $name in the scratch design"
-        }
-        if {[$net getSWires] eq ""} {
-            lappend nets [get_nets [$net getName]]
         }
     }
     # where a connector broke a rule in an earlier round, the router keeps off
@@ -130,10 +125,9 @@ if {$wire_step eq "route"} {
         close $avoid
     }
     set_routing_layers -signal $wire_layers
-    set_net_routing -layers $wire_layers $nets
     global_route -guide_file $wire_dir/guides.txt
     detailed_route -output_drc $wire_dir/scratch_drc.rpt -droute_end_iter $route_iterations \
-        -skip_antennas -no_timing
+        -bottom_routing_layer [lindex [split $wire_layers -] 0] -top_routing_layer [lindex [split $wire_layers -] 1]
 
     # A connector meets its held net at the block pin, which the scratch
     # session takes for a short between two nets. Other markers are counted.
@@ -188,8 +182,17 @@ exec python3 $wire_script splice --patched $wire_dir/patched.def --routed $wire_
     --report $wire_dir/plan.json --lef {*}$lef_files --out $wire_dir/wired.def >@ stdout 2>@ stderr
 read_def $wire_dir/wired.def
 
+# the rule check works gcell by gcell, so the wired design needs a grid
+set block [ord::get_db_block]
+if {[$block getGCellGrid] eq "NULL"} {
+    set die [$block getDieArea]
+    set gcell [expr {15 * [[[ord::get_db_tech] findLayer Metal2] getPitchY]}]
+    set grid [odb::dbGCellGrid_create $block]
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $gcell}] $gcell
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $gcell}] $gcell
+}
 set drc_file $wire_dir/drc.rpt
-detailed_route -check_only -output_drc $drc_file
+drt::check_drc -output_file $drc_file
 set report [open $drc_file]
 set markers [read $report]
 close $report
@@ -218,10 +221,9 @@ foreach {- sources x1 y1 x2 y2 layer} [regexp -all -inline -line \
 }
 close $avoid
 set antennas [check_antennas -report_file $wire_dir/antenna.rpt]
-set faults [check_wiring -verbose]
-puts "eco_wire: $drc router violations, $antennas antenna violations, $faults wiring faults"
+puts "eco_wire: $drc router violations, $antennas antenna violations"
 
-if {$drc != 0 || $antennas != 0 || $faults != 0} {
+if {$drc != 0 || $antennas != 0} {
     error "eco_wire: the wired design is not clean"
 }
 save_stage route

@@ -153,6 +153,21 @@ def main():
                 faults.append("new net %s has a shape outside Metal1 to Metal3: %s" % (name, text))
         print("net %s: new, %d statements" % (name, len(net.routing)))
 
+    # every pin of a changed net is joined by its wiring
+    for name in sorted(touched | created):
+        net = result.nets.get(name)
+        if net is None or len(net.pins) < 2:
+            continue
+        rects = eco_wire.net_shapes(result, library, net, rules)
+        anchors = {("pin", number): eco_wire.pin_shapes(result, library, *pin)
+                   for number, pin in enumerate(net.pins) if pin[0] != "PIN"}
+        adjacency = eco_wire.graph(rects, anchors, library)
+        keys = list(anchors)
+        reached = eco_wire.reach(adjacency, keys[:1], lambda node: True)
+        for key in keys[1:]:
+            if key not in reached:
+                faults.append("net %s leaves %s/%s open" % ((name,) + net.pins[key[1]]))
+
     for fault in faults:
         print("FAIL: " + fault)
     print("eco_wire_check: %d nets compared, %d touched, %d new, %d components, %d faults"
