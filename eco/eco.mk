@@ -120,7 +120,8 @@ eco: $(ECO_BUILD)/route/weaverbird.odb
 eco-final: $(ECO_BUILD)/final/weaverbird.odb
 
 # the check of the edit rules must fail on a copy of the result with one
-# Metal4 segment of an untouched net moved by a track
+# Metal4 segment of an untouched net moved by a track, and on one with a
+# piece of a new net's wiring taken out
 eco-wire-check-fails: $(ECO_BUILD)/route/weaverbird.def
 	awk 'NR == FNR { touched[$$1] = 1; next } /^    - / { net = $$2 } \
 	    !done && !touched[net] && /^      NEW Metal4 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)/ { $$4 += 480; done = 1; \
@@ -129,6 +130,14 @@ eco-wire-check-fails: $(ECO_BUILD)/route/weaverbird.def
 	! $(ECO_WIRE_ENV) ECO_WIRE_STEP=compare ECO_WIRE_RESULT=$(ECO_BUILD)/wire/moved.def $(PNR) -exit flow/eco_wire.tcl \
 	    > $(ECO_BUILD)/wire/moved.log 2>&1
 	grep "^FAIL: untouched net .* changed its wiring" $(ECO_BUILD)/wire/moved.log
+	name=$$(awk '$$1 == "net" { print $$2; exit }' $(ECO_PLAN)/edits.txt); \
+	awk -v net="$$name" '/^    - / { inside = ($$2 == net) } \
+	    inside && !done && /^      NEW Metal[23] \( [0-9]+ [0-9]+ \) \(/ { done = 1; next } { print }' \
+	    $< > $(ECO_BUILD)/wire/opened.def
+	! cmp -s $< $(ECO_BUILD)/wire/opened.def
+	! $(ECO_WIRE_ENV) ECO_WIRE_STEP=compare ECO_WIRE_RESULT=$(ECO_BUILD)/wire/opened.def $(PNR) -exit flow/eco_wire.tcl \
+	    > $(ECO_BUILD)/wire/opened.log 2>&1
+	grep "^FAIL: net .* leaves .* open" $(ECO_BUILD)/wire/opened.log
 
 # the routed ECO netlist, proved equal to the patched RTL
 ECO_EQUIV_RUN = $(EQUIV_SCRIPT) $(ECO_BUILD)/equiv/run $(ECO_BUILD)/route/weaverbird.v $(ECO_BUILD)/synth/stages $(ECO_RTL)
