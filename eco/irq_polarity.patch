@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -66,7 +66,7 @@
+       "+test=parity +seed=7 +then=ready +then_seed=8",
+       "+test=scramble +seed=9 +afe_duty=0.35",
+       "+test=equalizer +seed=10",
+-      "+test=test_mode +seed=11",
++      "+test=test_mode +seed=11 +then=irq_polarity +then_seed=14",
+       "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6 +macro_fault2=u_core.u_buffer_a.u_track_3.u_macro:stuck0:91:30",
+       "+test=pilot_frame +seed=13"
+     ],
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -98,7 +98,7 @@
@@ -85,7 +96,6 @@
                  STATUS:        read_value = {1'b0, sticky, 2'd0, bist_fail, bist_done, bist_busy,
                                               streamer_idle, b_idle, a_idle};
                  IRQ_ENABLE:    read_value = {1'b0, irq_enable, 8'd0};
-diff -ruN a/tb/chip_model.svh b/tb/chip_model.svh
 --- a/tb/chip_model.svh
 +++ b/tb/chip_model.svh
 @@ -49,6 +49,8 @@
@@ -129,7 +139,6 @@ diff -ruN a/tb/chip_model.svh b/tb/chip_model.svh
  // a clear of PILOT_FRAME acts some cycles after its 24th bit, so a frame start close behind it may still set PILOT_MISSED
  function automatic logic frame_flag_held();
      return sticky_model[5] || $realtime - frame_clear_time < RUN_MARGIN_CYCLES * core_period;
-diff -ruN a/tb/irq_polarity.svh b/tb/irq_polarity.svh
 --- a/tb/irq_polarity.svh
 +++ b/tb/irq_polarity.svh
 @@ -0,0 +1,192 @@
@@ -325,7 +334,6 @@ diff -ruN a/tb/irq_polarity.svh b/tb/irq_polarity.svh
 +    expect_register(ADDRESS_CONTROL, CONTROL_IRQ_LOW);
 +    irq_write(ADDRESS_CONTROL, 16'h0000, 1'b0, "IRQ_LOW cleared");
 +endtask
-diff -ruN a/tb/pilot_frame.svh b/tb/pilot_frame.svh
 --- a/tb/pilot_frame.svh
 +++ b/tb/pilot_frame.svh
 @@ -72,7 +72,7 @@
@@ -381,7 +389,6 @@ diff -ruN a/tb/pilot_frame.svh b/tb/pilot_frame.svh
      end
  endtask
  
-diff -ruN a/tb/runs.svh b/tb/runs.svh
 --- a/tb/runs.svh
 +++ b/tb/runs.svh
 @@ -443,7 +443,7 @@
@@ -393,12 +400,19 @@ diff -ruN a/tb/runs.svh b/tb/runs.svh
      spi_write(ADDRESS_IRQ_ENABLE, 16'hffff);
      expect_register(ADDRESS_IRQ_ENABLE, 16'h7f00);
      spi_write(ADDRESS_IRQ_ENABLE, 16'h0000);
-diff -ruN a/tb/weaverbird_tb.sv b/tb/weaverbird_tb.sv
 --- a/tb/weaverbird_tb.sv
 +++ b/tb/weaverbird_tb.sv
-@@ -201,10 +201,14 @@
+@@ -200,11 +200,22 @@
+         end
      end
  
++    // the asynchronous reset reaches irq through the pad and the reset tree
++    realtime reset_fell_time = 0.0;
++
++    always @(negedge rst_n) begin
++        reset_fell_time = $realtime;
++    end
++
      // BIST_FINISHED may be set in the same step as bist_done rises, and the frame bits a few cycles before servo_frame
 -    always @(posedge irq) begin
 -        if (judging && rst_n && (sticky_model & irq_enable_model) == 7'd0 && !(bist_running && irq_enable_model[4]) &&
@@ -409,12 +423,12 @@ diff -ruN a/tb/weaverbird_tb.sv b/tb/weaverbird_tb.sv
 -            bench_error("irq rose with no enabled sticky event");
 +            bench_error($sformatf("irq went to %b, asserted with IRQ_LOW %b, with no enabled sticky event", irq, irq_low_model));
 +        end
-+        if (judging && !rst_n && irq !== 1'b0) begin
++        if (judging && !rst_n && $realtime >= reset_fell_time + 1.0 && irq !== 1'b0) begin
 +            bench_error($sformatf("irq went to %b while rst_n is low", irq));
          end
      end
  
-@@ -231,6 +235,8 @@
+@@ -231,6 +242,8 @@
          end
          current_track = -1;
          control_model = 4'h0;
@@ -423,7 +437,7 @@ diff -ruN a/tb/weaverbird_tb.sv b/tb/weaverbird_tb.sv
          running_now[0] = 1'b0;
          running_now[1] = 1'b0;
          bist_running = 1'b0;
-@@ -275,6 +281,7 @@
+@@ -275,6 +288,7 @@
  
      `include "pilot_frame.svh"
      `include "runs.svh"
@@ -431,7 +445,7 @@ diff -ruN a/tb/weaverbird_tb.sv b/tb/weaverbird_tb.sv
  
      task automatic run_test(input string name);
          case (name)
-@@ -291,6 +298,7 @@
+@@ -291,6 +305,7 @@
              "test_mode": run_test_mode();
              "bist_fault": run_bist_fault();
              "pilot_frame": run_pilot_frame();
@@ -439,14 +453,3 @@ diff -ruN a/tb/weaverbird_tb.sv b/tb/weaverbird_tb.sv
              default: bench_error($sformatf("unknown test %s", name));
          endcase
      endtask
---- a/design.json
-+++ b/design.json
-@@ -66,7 +66,7 @@
-       "+test=parity +seed=7 +then=ready +then_seed=8",
-       "+test=scramble +seed=9 +afe_duty=0.35",
-       "+test=equalizer +seed=10",
--      "+test=test_mode +seed=11",
-+      "+test=test_mode +seed=11 +then=irq_polarity +then_seed=14",
-       "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6 +macro_fault2=u_core.u_buffer_a.u_track_3.u_macro:stuck0:91:30",
-       "+test=pilot_frame +seed=13"
-     ],
