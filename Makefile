@@ -3,7 +3,7 @@ include tools/tools.mk
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/eco build/spare-reach-fails build/handoff build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/eco build/spare-reach-fails build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -116,17 +116,17 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
 
-# views for chip integration: GDS, LEF, netlist, SDC, one SPEF, and Liberty at
-# each corner, each corner's timing view in a run of its own
+# views of the ECO chip for chip integration: GDS, LEF, netlist, SDC, one SPEF,
+# and Liberty at each corner, each corner's timing view in a run of its own
 .PHONY: handoff
-handoff: final
-	rm -rf build/handoff
-	mkdir -p build/handoff
+handoff: eco-final
+	rm -rf build/eco/handoff
+	mkdir -p build/eco/handoff
 	for corner in slow fast; do \
-	    HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
-	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
+	    FLOW_BUILD=build/eco HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/eco/handoff/$$corner.log 2>&1 \
+	        || { tail -20 build/eco/handoff/$$corner.log; exit 1; }; \
 	done
-	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
+	cp build/eco/final/weaverbird.gds build/eco/handoff/weaverbird.gds
 
 # pad list of the final layout, compared with the interface chapter's ports
 PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

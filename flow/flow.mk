@@ -30,7 +30,7 @@ $(eval $(call flow_stage,scan,$(FLOW_BUILD)/macros/weaverbird.odb flow/scan.tcl 
 $(eval $(call flow_stage,pdn,$(FLOW_BUILD)/scan/weaverbird.odb flow/pdn.tcl flow/supply_straps.tcl $(flow_common)))
 $(eval $(call flow_stage,place,$(FLOW_BUILD)/pdn/weaverbird.odb $(FLOW_SDC) flow/place.tcl flow/stitch.tcl $(flow_common)))
 
-$(FLOW_BUILD)/place/weaverbird.def: $(FLOW_BUILD)/place/weaverbird.odb
+$(FLOW_BUILD)/place/weaverbird.def $(FLOW_BUILD)/place/place.log: $(FLOW_BUILD)/place/weaverbird.odb
 
 .PHONY: floorplan macros scan pdn place congestion ir picture check-floorplan check-floorplan-fails FORCE
 floorplan: $(FLOW_BUILD)/floorplan/weaverbird.odb
