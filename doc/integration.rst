@@ -226,7 +226,13 @@ In normal operation a board must not:
   ``spi_cs_n`` high for less than 200 ns between frames,
 - raise ``head_switch`` less than 4,096 ``afe_clk`` periods after its last
   rising edge, or hold it high for less than two ``afe_clk`` periods,
-- load an output beyond 10 pF, the load at which the board timing holds.
+- load an output beyond 10 pF, the load at which the board timing holds,
+- wire ``irq`` with open-drain sources on a shared interrupt line. The pin
+  is a push-pull output in both polarities and drives the line high while
+  no interrupt is pending with IRQ_LOW set, so an active-low board gives it
+  a line of its own. Such a board must ignore the line from the assertion
+  of ``rst_n`` until firmware sets IRQ_LOW, because ``rst_n`` clears
+  IRQ_LOW and the pin is then low.
 
 Hand-off views
 --------------
@@ -336,8 +342,20 @@ Release 1.1 added the pilot frame interrupt (STATUS bits 13 and 14 and their
 enables in IRQ_ENABLE) by an ECO on the routed database of release 1.0, with
 no change at the pins.
 
-The layout holds no spare cells, so a fix after the masks are made needs new
-base layers and not only new metal masks.
+Release 2.1 is an ECO on a new base layout. The base is release 2.0 with 71
+groups of spare cells (994 cells) and nothing else changed: the RTL, the
+outline, the pad ring, the pin order and the four modes are those of release
+2.0, and its spare cells are on no scan chain. The ECO adds CONTROL bit 4
+(IRQ_LOW), which sets the polarity of ``irq``, by rewiring four spare cells.
+It changes only Metal1, Via1, Metal2, Via2 and Metal3 and their fill; every
+other mask, the base layers included, is that of the base. The pins and the
+board rules are those of release 2.0 except the ``irq`` polarity rule above.
+
+The views of release 2.1 are those of the ECO chip. The netlist holds the
+spare cells, four of them now in use (``spare_36_flop_0`` is the IRQ_LOW
+register, on scan chain 1), and the Liberty models follow the base's clock
+trees, which now also balance the spare flops. The other spare cells stay in
+the layout for later changes in the metal layers alone.
 
 Open items
 ----------

@@ -37,8 +37,8 @@ not scan cells and are in no chain.
    * - 1
      - ``afe_a_sample[0]``
      - ``fmt_data[2]``
+     - 1,175
      - 1,174
-     - 1,173
    * - 2
      - ``afe_b_sample[1]``
      - ``fmt_data[1]``
@@ -54,13 +54,21 @@ Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
 scan input at the falling edge of the cycle in which it is driven, so that
 chain needs one shift cycle fewer than its number of flops. The last flop of
 each chain is the ``fmt_data`` output register itself, so the scan output
-needs no multiplexer. The counts are those of release 2.0, 4,694 flops in
-all, and are read from the placement log, which lists every chain from its
-scan input to its scan output. A chain that does not start with the
+needs no multiplexer. The counts are those of release 2.1, 4,695 flops in
+all. Release 2.1's ECO put its new register (IRQ_LOW, in the spare flop
+``spare_36_flop_0``) into chain 1 between
+``u_core.u_channel_a.u_pilot.amplitude_1[23]`` and
+``u_core.u_channel_a.u_pilot.amplitude_2[23]``, so chain 1 has one flop more
+than in release 2.0. The base's chains are read from the placement log,
+which lists every chain from its scan input to its scan output, and the
+ECO's from its plan log. The 70 spare flops that the ECO left unused are on
+no chain: their data, scan and reset inputs are tied low, so they hold 0 in
+shift and capture and need no pattern. A chain that does not start with the
 falling-edge register starts on a flop of the ungated core clock, behind two
 small buffers from its scan input pad, because the tester drives the input
-1.5 ns after the edge. Release 1.1 had chains of 1,169, 1,174, 1,169 and
-1,170 flops, and release 1.0 had 1,170 in chain 1.
+1.5 ns after the edge. Release 2.0 had chains of 1,173, 1,174, 1,173 and
+1,174 flops, release 1.1 had 1,169, 1,174, 1,169 and 1,170, and release 1.0
+had 1,170 in chain 1.
 
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
