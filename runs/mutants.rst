@@ -172,3 +172,17 @@ locked chip testbench, so both stay survivors in its report.
 The check set six mutants of the draw over all modules aside by its rules,
 without proof, as changing only a memory's idle pins, unused reads, the
 order of words or scan mode, and drew others in their place.
+
+Release 2.1
+-----------
+
+The base of release 2.1 has the RTL of release 2.0, so its draw is the one
+above. The ECO chip is drawn on the patched RTL, with the patch's testbench
+(mutants check of the ECO configuration on the release 2.1 build). It gives
+28 of 30 over all modules and 20 of 20 in control logic, and the survivors
+are mutants 0 and 21 again, at the same lines, for the reasons above. No
+mutant falls in the patch's lines of the register file: mutant 10, on the
+register file's tap address decode, is caught by the ``spi`` run. One mutant
+is set aside (mutant 6, a self-test request register of head A's track 0
+without reset) and one proved equivalent (mutant 14, the SPI frame bit count
+without reset), as the check reports them.

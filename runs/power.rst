@@ -149,6 +149,42 @@ What did not work
 - The longer wrapper chain of two ``dlygate4sd3`` and one ``dlygate4sd1``
   failed sign-off's port skew bound in shift by 33 ps and was shortened.
 
+Release 2.1
+-----------
+
+The base of release 2.1 adds 71 groups of spare cells, and the ECO chip uses
+four of them. The power check of the base (sign-off run of the base at
+commit ``98be9f2``, ``make power-groups`` on its instances) counts the spares
+apart:
+
+.. list-table:: Core power with spare cells (mW, workload run)
+   :header-rows: 1
+
+   * - Class or unit
+     - Release 2.0
+     - Base of 2.1
+   * - spare cells (994): clock pins of the 71 flops, and leakage
+     - 
+     - 0.41
+   * - clock tree
+     - 6.90
+     - 7.59
+   * - unit ``spares`` (the spare cells and the clock tree leaves that reach them)
+     - 
+     - 1.05
+   * - core
+     - 25.90
+     - 27.00
+   * - total with the pads
+     - 46.43
+     - 47.52
+
+The spare flops hold their reset, so their outputs never toggle, but their
+clock pins and the leaves that drive them switch every cycle: 1.05 mW, 4% of
+the core. The other units are within 0.01 mW of release 2.0. The ECO chip
+draws the same to 0.01 mW (47.52 mW, core 27.00 mW), because its new logic
+switches only on CONTROL writes and interrupts.
+
 Not checked
 -----------
 

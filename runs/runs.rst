@@ -199,3 +199,39 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.7%
      - release_2.0
+   * - 2.1 base: release 2.0 with 71 spare groups (``98be9f2``, clean clone)
+     - sign-off, all checks
+     - +0.052
+     - 0.00
+     - +0.087 (fast, capture and shift)
+     -
+     - 0
+     - 51.3% (utilization check)
+     - spares
+   * - 2.1 ECO, wiring round 1
+     - ECO wiring check
+     -
+     -
+     -
+     -
+     - 1 (Metal2 spacing at a join)
+     -
+     - eco_2.1
+   * - 2.1 ECO, wiring round 2, join moved
+     - sign-off, all checks but DRC, LVS, coverage and mutants
+     - +0.052
+     - 0.00
+     - +0.087
+     -
+     - 0
+     -
+     - eco_2.1
+   * - 2.1 ECO, patched bench
+     - sign-off gatesim
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_2.1

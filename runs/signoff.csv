@@ -2,17 +2,34 @@ name,figure,value
 weaverbird,bench_bist_cycles,5140
 weaverbird,bench_drain_cycles_per_byte,2
 weaverbird,bench_servo_latency_cycles,16.92
-weaverbird,cell_area_um2,568461
+weaverbird,cell_area_um2,582203
 weaverbird,core_area_um2,2.01534e+06
-weaverbird,core_power_mw,25.9018
+weaverbird,core_power_mw,27.0008
 weaverbird,die_area_um2,4.67424e+06
-weaverbird,excepted_endpoints,6818
+weaverbird,excepted_endpoints,6822
 weaverbird,exceptions,20
-weaverbird,hold_slack_ns,0.089967
+weaverbird,hold_slack_ns,0.087412
 weaverbird,max_delays_ns,7.2727
 weaverbird,period_ns,7.2727
-weaverbird,power_mw,46.4257
-weaverbird,setup_slack_ns,0.049443
+weaverbird,power_mw,47.5243
+weaverbird,setup_slack_ns,0.0522
 weaverbird,synth_cells,26693
-weaverbird,timed_endpoints,53465
-weaverbird,wire_length_um,1.79489e+06
+weaverbird,timed_endpoints,53467
+weaverbird,wire_length_um,1.81628e+06
+weaverbird-eco,bench_bist_cycles,5140
+weaverbird-eco,bench_drain_cycles_per_byte,2
+weaverbird-eco,bench_servo_latency_cycles,16.92
+weaverbird-eco,cell_area_um2,582203
+weaverbird-eco,core_area_um2,2.01534e+06
+weaverbird-eco,core_power_mw,27.001
+weaverbird-eco,die_area_um2,4.67424e+06
+weaverbird-eco,excepted_endpoints,6827
+weaverbird-eco,exceptions,20
+weaverbird-eco,hold_slack_ns,0.087442
+weaverbird-eco,max_delays_ns,7.2727
+weaverbird-eco,period_ns,7.2727
+weaverbird-eco,power_mw,47.5246
+weaverbird-eco,setup_slack_ns,0.0522
+weaverbird-eco,synth_cells,26684
+weaverbird-eco,timed_endpoints,53478
+weaverbird-eco,wire_length_um,1.81766e+06
