@@ -164,6 +164,17 @@ eco-four-state: $(ECO_BUILD)/route/weaverbird.odb
 	tools/four_state.sh $(ECO_SCAN)/four-state-rtl rtl $(ECO_RTL)
 	tools/four_state.sh $(ECO_SCAN)/four-state-netlist netlist $(ECO_BUILD)/route/weaverbird.v
 
+# slack of the pins that the ECO connects anew, with the flow's own timer and
+# extraction, in the functional and the shift mode
+.PHONY: eco-paths
+eco-paths: $(ECO_BUILD)/final/weaverbird.odb
+	@for mode in func shift; do \
+	    FLOW_BUILD=$(ECO_BUILD) FLOW_SDC=constraints/$$mode.sdc ECO_EDITS=$(ECO_PLAN)/edits.txt \
+	    $(PNR) -exit flow/eco_paths.tcl > $(ECO_BUILD)/final/paths_$$mode.log 2>&1 \
+	        || { tail -20 $(ECO_BUILD)/final/paths_$$mode.log; exit 1; }; \
+	    grep -A60 "^eco paths" $(ECO_BUILD)/final/paths_$$mode.log | grep "^eco paths\|group\|(MET)\|(VIOLATED)"; \
+	done
+
 # the pins of the ECO chip are those of the base
 eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	$(PAD_LIST) --def $< --interface doc/interface.rst --out $(ECO_BUILD)/pad_list.rst
