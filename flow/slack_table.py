@@ -1,8 +1,8 @@
-"""Setup and hold slack of two sign-off reports, by mode and corner, as a table.
+"""Setup and hold slack of sign-off reports, by mode and corner, as a table.
 
 Prints a reStructuredText list table with the worst setup and hold slack of
-each mode at each corner in the first report (before) and the second (after),
-read from the items of the slack check. Setup is the least of the register
+each mode at each corner in each report, read from the items of the slack
+check. Setup is the least of the register
 setup, output setup and recovery items; hold the least of the register hold,
 output hold and removal items.
 """
@@ -12,9 +12,8 @@ import re
 import sys
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("before")
-parser.add_argument("after")
-parser.add_argument("--labels", nargs=2, default=["before", "after"], metavar=("BEFORE", "AFTER"))
+parser.add_argument("reports", nargs="+")
+parser.add_argument("--labels", nargs="+", required=True)
 args = parser.parse_args()
 
 
@@ -38,24 +37,25 @@ def slack(path):
     return values
 
 
-before = slack(args.before)
-after = slack(args.after)
-if set(before) != set(after):
-    sys.exit("slack table: the two reports time different modes or corners")
+if len(args.labels) != len(args.reports):
+    sys.exit("slack table: give one label for each report")
+tables = [slack(path) for path in args.reports]
+if any(set(table) != set(tables[0]) for table in tables):
+    sys.exit("slack table: the reports time different modes or corners")
 
-print(f".. list-table:: Worst slack in ns, {args.labels[0]} and {args.labels[1]}")
+print(f".. list-table:: Worst slack in ns, {', '.join(args.labels[:-1])} and {args.labels[-1]}")
 print("   :header-rows: 1")
 print()
-before_label, after_label = args.labels
-for heading in ("Mode", "Corner", f"Setup {before_label}", f"Setup {after_label}", f"Hold {before_label}", f"Hold {after_label}"):
+headings = ["Mode", "Corner"] + [f"Setup {label}" for label in args.labels] + [f"Hold {label}" for label in args.labels]
+for heading in headings:
     print(f"   {'*' if heading == 'Mode' else ' '} - {heading}")
-modes = sorted({key[0] for key in before}, key=["func", "bist", "capture", "shift"].index)
-corners = sorted({key[1] for key in before}, key=lambda name: ("slow", "typ", "fast").index(name.split("_")[0]))
+modes = sorted({key[0] for key in tables[0]}, key=["func", "bist", "capture", "shift"].index)
+corners = sorted({key[1] for key in tables[0]}, key=lambda name: ("slow", "typ", "fast").index(name.split("_")[0]))
 for mode in modes:
     for corner in corners:
         row = [mode, corner.split("_")[0]]
         for kind in ("setup", "hold"):
-            row += [f"{before[(mode, corner, kind)]:+.3f}", f"{after[(mode, corner, kind)]:+.3f}"]
+            row += [f"{table[(mode, corner, kind)]:+.3f}" for table in tables]
         print(f"   * - {row[0]}")
         for value in row[1:]:
             print(f"     - {value}")
