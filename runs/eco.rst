@@ -9,8 +9,9 @@ testbench changes are the patch ``eco/pilot_frame_interrupt.patch``, which
 layout change is the stage ``flow/eco.tcl``, and the ECO chip has its own
 sign-off configuration, ``signoff/weaverbird_eco.toml``. The patch and that
 configuration are part of commit ``7a749a1``. Since release 2.0 the patch is
-folded into the sources, and the ECO stage takes its patch, base database
-and configuration as make variables.
+folded into the sources. Release 2.1 replaced this stage with a metal-only
+ECO on spare cells (record "ECO for release 2.1"), and the scripts named here
+(``flow/eco.tcl``, ``flow/eco_patch.py``) are in commit ``7a749a1``.
 
 The change
 ----------

@@ -235,3 +235,12 @@ over the core. Records of the runs are in the files named in the last column.
      -
      -
      - eco_2.1
+   * - release 2.1, whole run (base and ECO chip)
+     - sign-off
+     - +0.052
+     - 0.00
+     - +0.087 (fast, capture and shift)
+     -
+     - 0
+     - 51.3% (utilization check)
+     - release_2.1

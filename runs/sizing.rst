@@ -95,3 +95,16 @@ holds 25,821 logic cells at the largest equalizer that the requirements allow
 (14 taps), 17% under the plan; the size check passes (size check of the
 release 2.0 build, run again on the new limits: the sign-off command's
 ``synth_cells`` is 26,693 with buffers and ties).
+
+Release 2.1
+-----------
+
+The base of release 2.1 has the RTL of release 2.0, so the synthesized count
+is unchanged at 25,821 logic cells (26,693 in the sign-off command's
+``synth_cells``, whole sign-off run of the base). The 994 spare cells are
+added to the layout after placement and are not in that count: 71 groups of
+14, of which 568 are logic cells by the same rule (flops, multiplexers,
+NAND, NOR, XOR, AOI and inverters), 2.2% of 25,821, and the rest buffers,
+delay cells, diodes and ties (record "Spare cells of the release 2.1 base").
+The ECO chip's synthesized netlist, from the patched RTL, has 26,684 in
+``synth_cells``; its layout holds the base's cells and no more.
