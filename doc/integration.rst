@@ -355,7 +355,10 @@ The views of release 2.1 are those of the ECO chip. The netlist holds the
 spare cells, four of them now in use (``spare_36_flop_0`` is the IRQ_LOW
 register, on scan chain 1), and the Liberty models follow the base's clock
 trees, which now also balance the spare flops. The other spare cells stay in
-the layout for later changes in the metal layers alone.
+the layout for later changes in the metal layers alone. View sizes of the
+release 2.1 ECO chip (``make handoff`` at ``79ff938``): LEF 522,307 bytes,
+netlist 4,685,669, SPEF 45,760,644, slow Liberty 109,632, fast Liberty
+108,440, SDC 11,183 and GDS 125,126,854.
 
 Open items
 ----------

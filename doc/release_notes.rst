@@ -1,6 +1,33 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 is commit ``79ff938``. It adds CONTROL bit 4 (IRQ_LOW), which
+makes ``irq`` active low for boards with an active-low interrupt line, as a
+metal-only ECO. The base is a new layout of release 2.0 with 71 groups of
+spare cells added after placement and nothing else changed: the RTL, the
+outline, the pad ring, the pin order, the chains and the four modes are
+those of release 2.0, and the base signs off as ``weaverbird`` with every
+release 2.0 target. The spares cost 1.05 mW of core power, nearly all of it
+their flops' clock (core 27.0 mW against 25.9 mW). Every logic cell lies
+within 138.0 um of a group along a route around the strips
+(``make spare-reach``).
+
+The change is the patch ``eco/irq_polarity.patch`` (RTL, the bench run
+``irq_polarity`` and the interface chapter), which make applies to a copy of
+the sources. The ECO maps the patched RTL's new logic onto four spare cells
+(the IRQ_LOW flop, its hold multiplexer, the XOR into ``irq`` and the
+CONTROL read-back multiplexer) and edits the wiring of the routed base
+without routing any net again: cuts only at a sink's pin access below Via3,
+new wiring on Metal1 to Metal3 joined to the nets' existing wiring, fill
+again on those layers alone. The ECO chip signs off as ``weaverbird-eco``
+with the base layers, the clock tree and every layer from Via3 up frozen,
+no cell added, removed, moved or resized, and 16 nets rewired. IRQ_LOW
+joins scan chain 1 (1,175 flops). The records are ``runs/spares.rst`` and
+``runs/eco_2.1.rst``.
+
 Release 2.0
 -----------
 
@@ -87,7 +114,10 @@ rebuilt from its commit:
 
 .. code-block:: sh
 
+   git checkout 79ff938 && make signoff        # release 2.1: its base and the ECO chip
+   git checkout 79ff938 && make handoff        # views of release 2.1
    git checkout bdb9aba && make signoff        # release 2.0
+   git checkout bdb9aba && make handoff        # views of release 2.0
    git checkout 75b37b8 && make signoff        # release 1.0
    git checkout 7a749a1 && make signoff        # release 1.0 and the ECO chip of release 1.1
    git checkout 7a749a1 && make handoff        # views of release 1.1
