@@ -116,17 +116,38 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: build/equiv-placed/passed
 
-# views of the ECO chip for chip integration: GDS, LEF, netlist, SDC, one SPEF,
-# and Liberty at each corner, each corner's timing view in a run of its own
+# views of the chip for chip integration: GDS, LEF, netlist, SDC, one SPEF, and
+# Liberty at each corner, each corner's timing view in a run of its own
 .PHONY: handoff
-handoff: eco-final
-	rm -rf build/eco/handoff
-	mkdir -p build/eco/handoff
+handoff: final
+	rm -rf build/handoff
+	mkdir -p build/handoff
 	for corner in slow fast; do \
-	    FLOW_BUILD=build/eco HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/eco/handoff/$$corner.log 2>&1 \
-	        || { tail -20 build/eco/handoff/$$corner.log; exit 1; }; \
+	    FLOW_BUILD=build HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
+	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
 	done
-	cp build/eco/final/weaverbird.gds build/eco/handoff/weaverbird.gds
+	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
+
+# the workload at release 2.1's core period, 7.273 ns, outside sign-off, whose
+# bench runs are at 6.061 ns; the bench prints its figures
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MACRO_MODELS := tb/macros/sram_fault_model.sv tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+    tb/macros/RM_IHPSG13_1P_256x16_c2_bm_bist.sv
+WORKLOAD_SLOW := build/workload-137
+
+.PHONY: workload-137
+workload-137:
+	rm -rf $(WORKLOAD_SLOW) && mkdir -p $(WORKLOAD_SLOW)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
+	    -DFUNCTIONAL -DUNIT_DELAY= -Itb --top-module weaverbird_tb -Mdir $(WORKLOAD_SLOW)/model -o bench \
+	    $(KIT_MODELS) $(MACRO_MODELS) $(RTL) tb/weaverbird_tb.sv > $(WORKLOAD_SLOW)/build.log 2>&1 \
+	    || { tail -20 $(WORKLOAD_SLOW)/build.log; exit 1; }
+	$(WORKLOAD_SLOW)/model/bench +test=workload +seed=1 +period_ns=7.273 > $(WORKLOAD_SLOW)/run.log 2>&1 \
+	    || { tail -20 $(WORKLOAD_SLOW)/run.log; exit 1; }
+	grep "^FIGURE\|^SUMMARY" $(WORKLOAD_SLOW)/run.log
+	grep -q "^BENCH PASS" $(WORKLOAD_SLOW)/run.log
 
 # pad list of the final layout, compared with the interface chapter's ports
 PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -153,11 +174,12 @@ pad-list-fails: build/final/weaverbird.def
 	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
 	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
 
-# every check of the base and then of the ECO chip, from the RTL to the sealed
-# GDS; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# every check of the chip, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv. An ECO configuration adds its own target, signoff-eco
+# (eco/eco.mk).
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base power-groups
-signoff: signoff-base signoff-eco
+signoff: signoff-base
 
 signoff-base: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
@@ -176,7 +198,7 @@ bench-ci:
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci eco-bench place equiv-placed early-placed check-floorplan
+ci: bench-ci place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

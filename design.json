@@ -27,8 +27,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.273,
-      "target_ns": 7.273
+      "period_ns": 6.061,
+      "target_ns": 6.061
     },
     {
       "port": "afe_clk",
@@ -57,18 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=bist +seed=2",
-      "+test=resets +seed=3",
-      "+test=head_switch +seed=4",
-      "+test=disable +seed=5",
-      "+test=spi +seed=6",
-      "+test=parity +seed=7 +then=ready +then_seed=8",
-      "+test=scramble +seed=9 +afe_duty=0.35",
-      "+test=equalizer +seed=10",
-      "+test=test_mode +seed=11",
-      "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6 +macro_fault2=u_core.u_buffer_a.u_track_3.u_macro:stuck0:91:30",
-      "+test=pilot_frame +seed=13"
+      "+test=workload +seed=1 +period_ns=6.061",
+      "+test=bist +seed=2 +period_ns=6.061",
+      "+test=resets +seed=3 +period_ns=6.061",
+      "+test=head_switch +seed=4 +period_ns=6.061",
+      "+test=disable +seed=5 +period_ns=6.061",
+      "+test=spi +seed=6 +period_ns=6.061",
+      "+test=parity +seed=7 +then=ready +then_seed=8 +period_ns=6.061",
+      "+test=scramble +seed=9 +afe_duty=0.35 +period_ns=6.061",
+      "+test=equalizer +seed=10 +period_ns=6.061",
+      "+test=test_mode +seed=11 +then=irq_polarity +then_seed=14 +period_ns=6.061",
+      "+test=bist_fault +seed=12 +macro_fault0=u_core.u_buffer_a.u_track_2.u_macro:bridge:5a:17 +macro_fault1=u_core.u_buffer_b.u_table.u_macro:stuck1:c3:6 +macro_fault2=u_core.u_buffer_a.u_track_3.u_macro:stuck0:91:30 +period_ns=6.061",
+      "+test=pilot_frame +seed=13 +period_ns=6.061"
     ],
     "timescale": "1ns/1ps"
   },

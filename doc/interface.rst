@@ -98,7 +98,7 @@ Ports
      - north
      - out
      - sg13g2_IOPadOut16mA
-     - interrupt, active high, level
+     - interrupt, level, active high (active low with IRQ_LOW set)
    * - ``head_switch``
      - south
      - in
@@ -383,7 +383,8 @@ ignore writes. All registers are reset by ``rst_n``.
      - RW
      - 0
      - bit 0 A_ENABLE, bit 1 B_ENABLE, bit 2 A_SOFT_RESET, bit 3
-       B_SOFT_RESET, bit 8 BIST_START (write 1 to start, reads 0)
+       B_SOFT_RESET, bit 4 IRQ_LOW, bit 8 BIST_START (write 1 to start,
+       reads 0)
    * - 0x02
      - STATUS
      - R, W1C
@@ -461,8 +462,26 @@ reserved. A coefficient written while its channel runs takes effect within
 four core cycles, tap by tap, so the outputs around the change mix old and
 new taps.
 
-``irq`` is high while any of STATUS bits 14:8 is set together with its
-enable in IRQ_ENABLE. It follows them one core cycle later.
+``irq`` is asserted while any of STATUS bits 14:8 is set together with its
+enable in IRQ_ENABLE. It follows them one core cycle later. With IRQ_LOW
+clear, asserted means high. With IRQ_LOW set, ``irq`` is active low: the pin
+drives the inverse of the interrupt. The pin is a register, so it never
+glitches, and it follows a write of IRQ_LOW one core cycle after IRQ_LOW
+loads.
+
+``rst_n`` clears IRQ_LOW and the ``irq`` register as soon as it is asserted,
+so the pin is low from the assertion of ``rst_n`` until firmware sets
+IRQ_LOW. A board with an active-low interrupt line sees the line asserted
+during that time and must ignore it until IRQ_LOW is set. A channel's soft
+reset leaves IRQ_LOW unchanged.
+
+``irq`` is a push-pull output in both polarities. It cannot share a wired
+active-low line with open-drain sources, because it drives the line high
+while no interrupt is pending, so an active-low board gives it a line of its
+own.
+
+IRQ_LOW was added in release 2.1. A release 2.0 part reads the bit as 0 and
+ignores writes to it.
 
 A_DIFFERENCE to PILOT_FLAGS change together when a frame starts on the servo
 link, and hold until the next frame starts. PILOT_FRAME is set on the

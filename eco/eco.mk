@@ -3,8 +3,10 @@
 # sources and every ECO result live under build/eco, and the base's results
 # stay where they are. The configuration holds the ECO's frozen table and its
 # targets as goals.
-ECO_PATCH ?= eco/irq_polarity.patch
-ECO_CONFIG ?= signoff/weaverbird_eco.toml
+# No change is pending: ECO_PATCH and ECO_CONFIG name the next one's patch and
+# configuration, as release 2.1 did with its interrupt polarity patch.
+ECO_PATCH ?=
+ECO_CONFIG ?=
 ECO_BASE ?= build/final/weaverbird.odb
 ECO_BASE_DEF ?= build/final/weaverbird.def
 ECO_BASE_GDS ?= build/final/weaverbird.gds
@@ -149,6 +151,7 @@ eco-equiv: $(ECO_BUILD)/route/weaverbird.odb
 
 # the patched testbench on the patched RTL
 eco-bench: $(ECO_DESIGN)
+	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the configuration of the change))
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_BUILD)/signoff-bench
 
 # the checks of the layout that sign-off does not make, on the ECO chip
@@ -184,4 +187,5 @@ eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	@echo "pad list: the pads of the ECO chip are those of the base"
 
 signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list eco-wire-check-fails
+	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the configuration of the change))
 	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)

@@ -195,11 +195,24 @@ module register_file #(
         end
     end
 
+    // interrupt polarity
+    // irq_low stays on the ungated clock with its own hold multiplexer, so
+    // that it needs no clock that the layout does not already give a spare.
+    logic irq_low;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            irq_low <= 1'b0;
+        end else begin
+            irq_low <= write_control ? request_data[4] : irq_low;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             irq <= 1'b0;
         end else begin
-            irq <= |(sticky & irq_enable);
+            irq <= (|(sticky & irq_enable)) ^ irq_low;
         end
     end
 
@@ -381,7 +394,7 @@ module register_file #(
         end else begin
             case (request_address)
                 ID:            read_value = 16'h5752;
-                CONTROL:       read_value = {12'd0, b_soft_reset, a_soft_reset, b_enable, a_enable};
+                CONTROL:       read_value = {11'd0, irq_low, b_soft_reset, a_soft_reset, b_enable, a_enable};
                 STATUS:        read_value = {1'b0, sticky, 2'd0, bist_fail, bist_done, bist_busy,
                                              streamer_idle, b_idle, a_idle};
                 IRQ_ENABLE:    read_value = {1'b0, irq_enable, 8'd0};

@@ -28,7 +28,7 @@ name = "fast_1p32V_m40C"
 role = "fast"
 rc = "min"
 
-# clocks by mode
+# clocks by mode: the 165 MHz grade
 [[timing.clock]]
 name = "core_clk"
 modes = ["shift"]
@@ -38,7 +38,7 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = "core_clk"
 modes = ["func", "capture", "bist"]
-period_ns = 7.273
+period_ns = 6.061
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -56,25 +56,25 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = "div2_clk"
 modes = ["func", "bist"]
-period_ns = 14.546
+period_ns = 12.121
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = "fmt_clk"
 modes = ["func", "bist"]
-period_ns = 14.546
+period_ns = 12.121
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = "div4_clk"
 modes = ["func", "bist"]
-period_ns = 29.091
+period_ns = 24.242
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
 name = "servo_clk"
 modes = ["func", "bist"]
-period_ns = 29.091
+period_ns = 24.242
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]
@@ -86,7 +86,7 @@ uncertainty_ns = [0.05, 0.22]
 [[timing.clock]]
 name = "*"
 modes = ["capture"]
-period_ns = 7.273
+period_ns = 6.061
 uncertainty_ns = [0.05, 0.22]
 
 [[timing.clock]]

@@ -49,6 +49,8 @@ realtime last_control_time = -1.0e12;
 realtime last_stop_time = -1.0e12;
 logic    allow_close_control = 1'b0;
 logic [3:0]  control_model = 4'h0;
+logic        irq_low_model = 1'b0;
+realtime     irq_low_change_time = -1.0e12;
 logic        running_now [2] = '{1'b0, 1'b0};
 logic        bist_running = 1'b0;
 logic        bist_refused = 1'b0;
@@ -87,6 +89,8 @@ function automatic void restart_chip_model();
     last_stop_time = -1.0e12;
     allow_close_control = 1'b0;
     control_model = 4'h0;
+    irq_low_model = 1'b0;
+    irq_low_change_time = -1.0e12;
     bist_running = 1'b0;
     bist_refused = 1'b0;
     bist_start_time = 0.0;
@@ -136,6 +140,10 @@ function automatic void control_written(input logic [15:0] data, input realtime 
         end
     end
     control_model = {data[3:2], enables};
+    if (data[4] != irq_low_model) begin
+        irq_low_change_time = moment;
+    end
+    irq_low_model = data[4];
     set_running(0, enables[0] && !data[2], moment);
     set_running(1, enables[1] && !data[3], moment);
     for (int head = 0; head < 2; head++) begin
@@ -175,6 +183,11 @@ function automatic void register_written(input logic [6:0] address, input logic 
             end
         end
     endcase
+endfunction
+
+// irq follows a write of IRQ_LOW some cycles after its 24th bit, so an edge close behind one may still be of the old polarity
+function automatic logic irq_polarity_settled();
+    return $realtime - irq_low_change_time > RUN_MARGIN_CYCLES * core_period;
 endfunction
 
 // a clear of PILOT_FRAME acts some cycles after its 24th bit, so a frame start close behind it may still set PILOT_MISSED

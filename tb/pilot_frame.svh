@@ -72,7 +72,7 @@ function automatic void irq_log_skip();
     irq_expected = irq;
 endfunction
 
-// irq edges since the last step
+// irq edges since the last step; a negative moment takes a change at any core_clk edge
 function automatic void check_irq_step(input logic level, input realtime moment, input string what);
     int count;
 
@@ -84,8 +84,11 @@ function automatic void check_irq_step(input logic level, input realtime moment,
     if (level != irq_expected) begin
         if (count != 1) begin
             bench_error($sformatf("%s: %0d irq edges where one to %b was expected", what, count, level));
-        end else if (irq_edge_value[irq_cursor] !== level || irq_edge_time[irq_cursor] < moment - 0.01 ||
-                     irq_edge_time[irq_cursor] > moment + 0.01) begin
+        end else if (moment < 0.0 && (irq_edge_value[irq_cursor] !== level || !on_core_edge(irq_edge_time[irq_cursor]))) begin
+            bench_error($sformatf("%s: irq went to %b at %t, off a core_clk rising edge or not to %b", what,
+                                  irq_edge_value[irq_cursor], irq_edge_time[irq_cursor], level));
+        end else if (moment >= 0.0 && (irq_edge_value[irq_cursor] !== level || irq_edge_time[irq_cursor] < moment - 0.01 ||
+                                       irq_edge_time[irq_cursor] > moment + 0.01)) begin
             bench_error($sformatf("%s: irq went to %b at %t, expected %b at %t", what, irq_edge_value[irq_cursor],
                                   irq_edge_time[irq_cursor], level, moment));
         end
@@ -128,15 +131,16 @@ task automatic irq_write(input logic [6:0] address, input logic [15:0] data, inp
     check_irq_step(level, moment, what);
 endtask
 
-// first clear of PILOT_FRAME, with only its enable set
-task automatic measure_spi_delay();
+// first clear of a sticky bit, PILOT_FRAME unless named, with only its enable set and IRQ_LOW clear
+task automatic measure_spi_delay(input int bit_index = STATUS_PILOT_FRAME);
     realtime clock_edge;
     realtime fall;
 
-    spi_write_timed(ADDRESS_STATUS, 16'h2000, 0.0, clock_edge);
+    spi_write_timed(ADDRESS_STATUS, 16'h0001 << bit_index, 0.0, clock_edge);
     #(40.0 * core_period);
     if (irq_edge_time.size() - irq_cursor != 1 || irq_edge_value[irq_cursor] !== 1'b0) begin
-        bench_error($sformatf("clear of PILOT_FRAME: %0d irq edges where one fall was expected", irq_edge_time.size() - irq_cursor));
+        bench_error($sformatf("clear of STATUS bit %0d: %0d irq edges where one fall was expected", bit_index,
+                              irq_edge_time.size() - irq_cursor));
         spi_delay_cycles = 3;
     end else begin
         fall = irq_edge_time[irq_cursor];
@@ -153,7 +157,7 @@ task automatic measure_spi_delay();
     irq_cursor = irq_edge_time.size();
     irq_expected = 1'b0;
     if (irq !== 1'b0) begin
-        bench_error("irq high after PILOT_FRAME, its only enabled bit, was cleared");
+        bench_error($sformatf("irq high after STATUS bit %0d, its only enabled bit, was cleared", bit_index));
     end
 endtask
 

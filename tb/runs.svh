@@ -443,7 +443,7 @@ task automatic run_spi();
 
     case_name("reserved bits and unlisted addresses");
     spi_write(ADDRESS_CONTROL, 16'h00f0);
-    expect_register(ADDRESS_CONTROL, 16'h0000);
+    expect_register(ADDRESS_CONTROL, 16'h0010);
     spi_write(ADDRESS_IRQ_ENABLE, 16'hffff);
     expect_register(ADDRESS_IRQ_ENABLE, 16'h7f00);
     spi_write(ADDRESS_IRQ_ENABLE, 16'h0000);

@@ -200,11 +200,22 @@ module weaverbird_tb;
         end
     end
 
+    // the asynchronous reset reaches irq through the pad and the reset tree
+    realtime reset_fell_time = 0.0;
+
+    always @(negedge rst_n) begin
+        reset_fell_time = $realtime;
+    end
+
     // BIST_FINISHED may be set in the same step as bist_done rises, and the frame bits a few cycles before servo_frame
-    always @(posedge irq) begin
-        if (judging && rst_n && (sticky_model & irq_enable_model) == 7'd0 && !(bist_running && irq_enable_model[4]) &&
+    always @(irq) begin
+        if (judging && rst_n && irq === !irq_low_model && irq_polarity_settled() && (sticky_model & irq_enable_model) == 7'd0 &&
+            !(bist_running && irq_enable_model[4]) &&
             !(frame_due() && (irq_enable_model[5] || (irq_enable_model[6] && frame_flag_held())))) begin
-            bench_error("irq rose with no enabled sticky event");
+            bench_error($sformatf("irq went to %b, asserted with IRQ_LOW %b, with no enabled sticky event", irq, irq_low_model));
+        end
+        if (judging && !rst_n && $realtime >= reset_fell_time + 1.0 && irq !== 1'b0) begin
+            bench_error($sformatf("irq went to %b while rst_n is low", irq));
         end
     end
 
@@ -231,6 +242,8 @@ module weaverbird_tb;
         end
         current_track = -1;
         control_model = 4'h0;
+        irq_low_model = 1'b0;
+        irq_low_change_time = -1.0e12;
         running_now[0] = 1'b0;
         running_now[1] = 1'b0;
         bist_running = 1'b0;
@@ -275,6 +288,7 @@ module weaverbird_tb;
 
     `include "pilot_frame.svh"
     `include "runs.svh"
+    `include "irq_polarity.svh"
 
     task automatic run_test(input string name);
         case (name)
@@ -291,6 +305,7 @@ module weaverbird_tb;
             "test_mode": run_test_mode();
             "bist_fault": run_bist_fault();
             "pilot_frame": run_pilot_frame();
+            "irq_polarity": run_irq_polarity();
             default: bench_error($sformatf("unknown test %s", name));
         endcase
     endtask
