@@ -1,4 +1,4 @@
-set test_period 7.2727
+set test_period 6.0606
 set scan_enable 0
 source constraints/test.sdc
 

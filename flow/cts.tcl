@@ -172,6 +172,20 @@ foreach buffer $wrapper_roots {
 }
 puts "cts: [llength $wrapper_roots] wrapper sub-trees behind delay chains"
 
+# fmt_ready comes back against fmt_clk, which reaches its pin late after the
+# div2_clk edge (clock net and pad), so its capture register is clocked late
+# through a delay chain on a leaf of its own.
+set ready_clock [get_pins $ready_register/CLK]
+if {[llength $ready_clock] != 1} {
+    error "cts: no single clock pin on $ready_register"
+}
+foreach cell $ready_delay {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $ready_clock \
+        -buffer_name ready_delay -net_name ready_delay]
+    lappend kept_cells [$block findInst [get_full_name $delay]]
+}
+puts "cts: [get_full_name $ready_clock] behind [llength $ready_delay] delay cells"
+
 global_connect
 detailed_placement
 set_dont_touch $kept_cells
@@ -189,13 +203,19 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Repair cannot pad a scan data pin whose driver also feeds a clock, as the
-# divider register does, so such pins get a delay cell of their own.
+# divider register does, nor one whose register is clocked late through a
+# delay chain by more than it pads, so such pins get delay cells of their own,
+# one at a time until hold is met.
 foreach pin [get_pins */SCD] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < 0.0} {
+    for {set count 0} {$count < $scan_hold_cells_max} {incr count} {
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= 0.0} {
+            break
+        }
         puts "cts: delay cell ahead of [get_full_name $pin] (hold slack $slack)"
         insert_buffer -buffer_cell $hold_delay_cell -load_pins $pin \
             -buffer_name hold_delay -net_name hold_delay
+        estimate_parasitics -placement
     }
 }
 detailed_placement

@@ -150,10 +150,16 @@ picture-spares: runs/spares.png
 runs/spares.png: $(SPARE_DEF) flow/spare_reach.py
 	$(SPARE_RUN) $< --picture $@
 
-# it must fail on a copy without the middle group of the north wrapper channel
+# it must fail on a copy without the middle group of the north wrapper channel,
+# and on one where a tie net reaches a second input
 spare-reach-fails: $(SPARE_DEF)
 	mkdir -p $(FLOW_BUILD)/spare-reach-fails
 	sed '/^ *- spare_2_/d' $< > $(FLOW_BUILD)/spare-reach-fails/weaverbird.def
 	! cmp -s $< $(FLOW_BUILD)/spare-reach-fails/weaverbird.def
 	! $(SPARE_RUN) $(FLOW_BUILD)/spare-reach-fails/weaverbird.def > $(FLOW_BUILD)/spare-reach-fails/reach.log 2>&1
 	grep "^FAIL: .* logic cells lie farther than $(SPARE_REACH) um from a group" $(FLOW_BUILD)/spare-reach-fails/reach.log
+	sed 's/^\(    - spare_0_tielo_0_net ( spare_0_tielo_0 L_LO )\)/\1 ( spare_0_flop_0 SCD )/' $< \
+	    > $(FLOW_BUILD)/spare-reach-fails/shared.def
+	! cmp -s $< $(FLOW_BUILD)/spare-reach-fails/shared.def
+	! $(SPARE_RUN) $(FLOW_BUILD)/spare-reach-fails/shared.def > $(FLOW_BUILD)/spare-reach-fails/shared.log 2>&1
+	grep "^FAIL: tie net spare_0_tielo_0_net has 2 inputs, not one" $(FLOW_BUILD)/spare-reach-fails/shared.log

@@ -139,9 +139,12 @@ set bist_clock_gate u_core.u_clocks.u_bist_clock_gate.u_cell
 set sram_clock_buffer sg13g2_buf_16
 set wrapper_root_buffer sg13g2_buf_4
 set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
+set ready_register {u_core.u_streamer.ready_q$_DFF_PP0_}
+set ready_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 
-# repair
-set setup_margin 0.05
+# repair, with room for the metal fill, which sign-off's parasitics leave out
+# and which took 0.044 ns from register paths in the flow's estimate
+set setup_margin 0.1
 
 # the routed load of one repair buffer came out 2% over its limit
 set cap_margin 10
@@ -150,6 +153,7 @@ set scan_input_hold_margin 1.0
 set scan_input_delay_cells {sg13g2_buf_1 sg13g2_buf_1}
 set hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1
+set scan_hold_cells_max 6
 
 # clock checks
 set sram_offset(slow) 0.75

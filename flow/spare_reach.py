@@ -3,8 +3,8 @@
 The distance is a Manhattan path on a grid over the cell rows, so it goes
 around the macros, their halos and the gaps between strips, where the rows
 are cut. A group stands at the centre of its cells. A group that lost a
-cell, a tie net that reaches a cell outside its group and a spare flop
-without a clock fail as well.
+cell, a tie net that reaches a cell outside its group or more than one
+input, and a spare flop without a clock fail as well.
 """
 import argparse
 import re
@@ -184,6 +184,11 @@ def main():
         strangers = [name for name, pin in pins if not name.startswith(f"{args.prefix}_{spare.group('group')}_")]
         if strangers:
             print(f"FAIL: tie net {net} reaches {strangers[0]}")
+            failed = True
+        # one input a tie, so that no tie net passes through one spare input
+        # on its way to another
+        if len(pins) != 2:
+            print(f"FAIL: tie net {net} has {len(pins) - 1} inputs, not one")
             failed = True
     for name in flops:
         if name not in clocked:

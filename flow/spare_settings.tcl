@@ -15,10 +15,11 @@ set spare_mix {
     delay sg13g2_dlygate4sd3_1 1
     diode sg13g2_antennanp 1}
 
-# The 22 tied inputs of a group need three tie cells, because Liberty's
-# fan-out limit of 8 holds on the tie nets too. They are filled in this order.
-set spare_ties {tielo sg13g2_tielo L_LO tielo sg13g2_tielo L_LO tiehi sg13g2_tiehi L_HI}
-set spare_tie_fanout 8
+# Each of the 22 tied inputs of a group has a tie cell of its own, so that no
+# tie net passes through one spare input on its way to another and every spare
+# can be taken alone: the first 16 inputs in the order of the mix are tied low,
+# the last 6 high. Kind, cell, output pin and count.
+set spare_ties {tielo sg13g2_tielo L_LO 16 tiehi sg13g2_tiehi L_HI 6}
 
 # Every row must lie within the cover of a group's target, which leaves 10 um
 # of the 150 um reach to the spread of a group and its offset from the target.
@@ -28,5 +29,5 @@ set spare_phases 4
 
 # free room is looked up in bins of this size, this far around each target
 set spare_bin 5.0
-set spare_search 30.0
-set spare_group_width 20.0
+set spare_search 45.0
+set spare_group_width 30.0

@@ -263,9 +263,9 @@ foreach {kind cell count} $spare_mix {
     set master [$db findMaster $cell]
     set group_area [expr {$group_area + $count * [$master getWidth] * [$master getHeight] * $unit * $unit}]
 }
-foreach {kind cell pin} $spare_ties {
+foreach {kind cell pin count} $spare_ties {
     set master [$db findMaster $cell]
-    set group_area [expr {$group_area + [$master getWidth] * [$master getHeight] * $unit * $unit}]
+    set group_area [expr {$group_area + $count * [$master getWidth] * [$master getHeight] * $unit * $unit}]
 }
 
 # free area of the bins around a bin, about a group wide each way
@@ -317,11 +317,10 @@ foreach {kind cell count} $spare_mix {
         lappend cells [list $kind $cell $index]
     }
 }
-array set tie_count {}
-foreach {kind cell pin} $spare_ties {
-    set index [expr {[info exists tie_count($kind)] ? $tie_count($kind) : 0}]
-    set tie_count($kind) [expr {$index + 1}]
-    lappend cells [list $kind $cell $index $pin]
+foreach {kind cell pin count} $spare_ties {
+    for {set index 0} {$index < $count} {incr index} {
+        lappend cells [list $kind $cell $index $pin]
+    }
 }
 
 set kept {}
@@ -366,8 +365,8 @@ foreach target $targets {
         }
     }
 
-    # inputs in order of the mix onto the tie nets, the fan-out limit on each;
-    # the diode, an antenna cell, stays open for the net that will need it
+    # inputs in order of the mix onto the tie nets, one each; the diode, an
+    # antenna cell, stays open for the net that will need it
     set loads 0
     foreach inst $members {
         if {[[$inst getMaster] getType] ne "CORE"} {
@@ -382,13 +381,16 @@ foreach target $targets {
             if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
                 continue
             }
-            set net [lindex $tie_nets [expr {$loads / $spare_tie_fanout}]]
+            set net [lindex $tie_nets $loads]
             if {$net eq ""} {
                 error "spares: group $group has more tied inputs than its ties can take"
             }
             $iterm connect $net
             incr loads
         }
+    }
+    if {$loads != [llength $tie_nets]} {
+        error "spares: group $group has $loads tied inputs and [llength $tie_nets] ties"
     }
     lappend groups [list $group {*}$target $members]
     incr group

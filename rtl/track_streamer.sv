@@ -193,6 +193,7 @@ module track_streamer (
     // byte selection
     logic        phase;
     logic        ready_q;
+    logic        ready_core;
     logic [32:0] current;
     logic        current_header;
     logic [1:0]  byte_index;
@@ -211,8 +212,9 @@ module track_streamer (
 
     // bytes are staged on the core edge between two div2_clk edges, because the
     // divided clock rises just after the core edge that launches it and must not
-    // see that edge's changes
-    assign stage = phase & ready_q & (word_count != 2'd0);
+    // see that edge's changes; ready reaches the staging logic through a core_clk
+    // register, because its capture register is clocked late
+    assign stage = phase & ready_core & (word_count != 2'd0);
     assign pop = stage & last_byte;
     assign release_next = pop & ~current_header & (output_block == 6'd0) & (output_word == 3'd7);
 
@@ -232,6 +234,7 @@ module track_streamer (
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             phase <= 1'b0;
+            ready_core <= 1'b0;
             byte_index <= 2'd0;
             output_block <= 6'd0;
             output_word <= 3'd0;
@@ -241,6 +244,7 @@ module track_streamer (
             stage_data <= 8'h00;
         end else begin
             phase <= ~phase;
+            ready_core <= ready_q;
             if (phase) begin
                 stage_valid <= stage;
                 stage_start <= stage & current_header & ~byte_index[0];
