@@ -180,8 +180,10 @@ pad-list-fails: build/final/weaverbird.def
 SIGNOFF_FLAGS ?=
 .PHONY: signoff signoff-base power-groups
 signoff: signoff-base
+	$(MAKE) --no-print-directory fill-timing fill-timing-fails workload-137
 
-signoff-base: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails
+signoff-base: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails \
+    shift-exception shift-exception-fails
 	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 # the power check's instances grouped by unit and by cell class

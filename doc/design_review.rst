@@ -6,8 +6,9 @@ the cases below were worked through it. Each row gives the failing case, its
 severity, the fix now in the specification, and the test or run that covers
 it. Rows D1 to D10 come from the first review of the plan, rows R1 to R4
 from a second one, rows P1 to P3 from the review of release 2.0's power
-changes, and rows S1 to S4 from the review of release 2.1's spare cells and
-metal-only change. Bench runs are named by their ``+test`` plusarg.
+changes, rows S1 to S4 from the review of release 2.1's spare cells and
+metal-only change, and rows T1 to T3 from the review of release 3.0's 165 MHz
+grade. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,43 @@ metal-only change. Bench runs are named by their ``+test`` plusarg.
        touch the clock tree.
      - the ECO configuration's frozen check of the clock tree, and its
        timing in every mode at every corner
+   * - T1
+     - ``fmt_clk`` is ``div2_clk`` itself and reaches its pin about 5.4 ns
+       after the ``div2_clk`` edge at the slow corner. Ready, valid 6.5 ns
+       after that, reaches its capture register after the next ``div2_clk``
+       edge at 12.121 ns, so a drop of ready can be sampled while it
+       changes.
+     - high
+     - The byte bus registers, the ready capture register among them, are
+       clocked late as one group through a delay cell on branches of the
+       ``div2_clk`` tree of their own, beside the leaf of the ``fmt_clk``
+       pad. A delay on the capture register alone, as the SRAM wrappers
+       have, would break sign-off's bound on the spread of one clock's port
+       registers. Ready reaches the staging logic through a ``core_clk``
+       register, so at most two bytes follow a drop.
+     - sign-off setup and hold of ``fmt_ready`` in func and bist at every
+       corner with propagated clocks, and port skew; bench run ``ready``
+       and the streamer's unit testbench (bytes after a drop)
+   * - T2
+     - Placement times with ideal clocks, so the generated clock at the
+       ``fmt_clk`` port carries no net or pad delay there, and a fallback
+       chosen from placed timing would not fire. A register still clocked
+       every byte period would also sample at the skipped edge.
+     - medium
+     - The late byte bus clock is built with the clock trees from the
+       start, and the forwarded-clock ports are judged after the trees with
+       propagated clocks.
+     - the closure record of release 3.0, with the ``fmt_ready`` path after
+       the clock trees and routed
+   * - T3
+     - A false path on every scan input hop in func and bist would also
+       cover the hop into the falling-edge ``spi_miso`` register, which is
+       on ``spi_clk`` there and is timed within the 12.5 ns ``afe_clk``
+       period, not the core period, so the written reason would be false
+       for it.
+     - low
+     - The false path covers only hops into a chain head on ``core_clk``,
+       each found from its pad in the constraints, in func and bist. The
+       hop into ``spi_miso`` stays timed, and shift times all four.
+     - sign-off timing and exceptions checks with their record of what
+       each exception covers; shift timing of all four hops

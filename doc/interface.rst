@@ -8,7 +8,8 @@ chapter gives what a testbench or a board designer needs, and nothing about
 the inside that cannot be observed at the pins or through the registers.
 
 Times are given against the pins. A core cycle is one period of ``core_clk``
-(7.2727 ns at 137.5 MHz).
+(6.0606 ns at 165 MHz). The part runs at any ``core_clk`` up to 165 MHz;
+137.5 MHz is the grade of releases 1.0 to 2.1.
 
 Ports
 -----
@@ -43,7 +44,7 @@ Ports
      - east
      - out
      - sg13g2_IOPadOut30mA
-     - byte clock, ``core_clk`` divided by 2 (68.75 MHz)
+     - byte clock, ``core_clk`` divided by 2 (82.5 MHz)
    * - ``fmt_data[7:0]``
      - east
      - out
@@ -68,7 +69,7 @@ Ports
      - east
      - out
      - sg13g2_IOPadOut30mA
-     - servo clock, ``core_clk`` divided by 4 (34.375 MHz)
+     - servo clock, ``core_clk`` divided by 4 (41.25 MHz)
    * - ``servo_frame``, ``servo_data``
      - east
      - out
@@ -78,7 +79,7 @@ Ports
      - north
      - in
      - sg13g2_IOPadIn
-     - core clock, 137.5 MHz
+     - core clock, up to 165 MHz
    * - ``rst_n``
      - north
      - in

@@ -10,7 +10,7 @@ demodulator on each head measures the two neighbor-track pilot tones, and the
 tracking error goes to the drum servo over a three-wire link.
 
 The chip is built flat on IHP SG13G2 as one level, ``weaverbird``, with ten
-SRAM macros in a ring of 58 pads. The core runs at 137.5 MHz. What is seen at
+SRAM macros in a ring of 58 pads. The core runs at 165 MHz. What is seen at
 the pins and registers is given in the interface chapter. This chapter gives
 the design behind it.
 
@@ -307,7 +307,7 @@ Clocks, resets and crossings
      - Logic
    * - core_clk
      - pad, north
-     - 137.5 MHz
+     - 165 MHz
      - everything not listed below
    * - afe_clk
      - pad, west
@@ -319,19 +319,19 @@ Clocks, resets and crossings
      - SPI shift register, bit count, request registers
    * - div2_clk
      - core_clk / 2
-     - 68.75 MHz
+     - 82.5 MHz
      - byte bus output and ``fmt_ready`` capture registers
    * - fmt_clk
      - div2_clk at the ``fmt_clk`` port
-     - 68.75 MHz
+     - 82.5 MHz
      - forwarded clock of the byte bus
    * - div4_clk
      - core_clk / 4
-     - 34.375 MHz
+     - 41.25 MHz
      - servo output registers
    * - servo_clk
      - div4_clk at the ``servo_clk`` port
-     - 34.375 MHz
+     - 41.25 MHz
      - forwarded clock of the servo link
 
 The dividers are registers on ``core_clk``, reset by the core reset, so the
@@ -361,7 +361,7 @@ Each crossing between unrelated clocks has one scheme:
        core_clk and in afe_clk
 
 Each crossing and each asynchronous input is bounded to one core_clk period
-(7.2727 ns) in the constraints, with hold not checked.
+(6.0606 ns) in the constraints, with hold not checked.
 
 ``spi_cs_n`` high resets only the SPI bit count and shift register,
 asynchronously. Its fall leads the first rising ``spi_clk`` edge by half a
@@ -520,13 +520,13 @@ Modes and test
    * - capture
      - 1
      - 0
-     - core_clk at 137.5 MHz drives every flop
+     - core_clk at 165 MHz drives every flop
 
 In shift mode the tester drives every input a quarter of the 40 ns period
 after the rising edge at its pin and holds it 1.5 ns, and strobes every
 output a quarter of the period before the next rising edge. During capture
 the tester holds every input and masks every output, so only paths between
-flops are timed at 137.5 MHz.
+flops are timed at 165 MHz.
 
 In test mode the clock multiplexers select ``core_clk`` for the afe_clk,
 spi_clk, div2_clk and div4_clk domains, the channel and self-test clock
@@ -602,14 +602,14 @@ be made in the metal layers alone. A group holds one scan flop with reset
 (sg13g2_sdfrbpq_1) for a new register, two 2-input multiplexers for a select
 and a register enable, one each of NAND2, NOR2, XOR2 and AOI21 for the logic
 around them, an inverter, a buffer, a hold delay cell (sg13g2_dlygate4sd3_1)
-for a new short path and an antenna diode for a long new wire. Its 22 inputs
-are tied to two tie-low cells and one tie-high cell, because Liberty's
-fan-out limit of 8 holds on a tie net too. The flop's data, scan data, scan
-enable and reset pins are tied low, so it is held in reset from power-up,
-its output never toggles and the simulator sees no unknown state. Its clock
-pin is on the ungated core clock, so the tree builder balances it on the
-nearest leaf, and it is on no scan chain. Outputs and the diode are left
-open. The cells are named ``spare_G_KIND_I`` (group, kind, index).
+for a new short path and an antenna diode for a long new wire. Each of its
+22 inputs has a tie cell of its own (16 tie-low, 6 tie-high), so that no tie
+net passes through one spare input on its way to another and any spare can
+be taken alone. The flop's data, scan data, scan enable and reset pins are
+tied low, so it is held in reset from power-up, its output never toggles
+and the simulator sees no unknown state. Its clock pin is on the ungated
+core clock, so the tree builder balances it on the nearest leaf, and it is
+on no scan chain. Outputs and the diode are left open. The cells are named ``spare_G_KIND_I`` (group, kind, index).
 
 Every logic cell must lie within 150 um of a group along a Manhattan path
 around the strips, whose macros block Metal1 to Metal4 and whose halos and
@@ -617,8 +617,11 @@ gaps hold no rows. In the logic band and the open area west of the strips,
 the groups stand on a diamond lattice with rows 135 um apart and a group
 every 270 um along a row, each row shifted by 135 um, so that every point is
 within 135 um of the lattice. The other 15 um take the spread of a group's
-cells and its offset from the lattice point, and ``make spare-reach``
-measures the routed distance on the layout.
+cells and its offset from the lattice point. A group of 33 cells needs about
+340 um2 of free sites, which the rows beside the datapath offer only within
+45 um of some lattice points, so its cells are packed in rows 30 um wide at
+the nearest place with room, and ``make spare-reach`` measures the routed
+distance on the layout.
 
 A wrapper channel is 85.7 um deep inside the halo, so a group at half its
 depth reaches 135 - 43 = 92 um along the channel, and the 862 um from the

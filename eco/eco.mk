@@ -111,7 +111,7 @@ $(ECO_BUILD)/final/inputs.sha256: $(ECO_FINAL_INPUTS) FORCE
 $(ECO_BUILD)/final/weaverbird.odb: $(ECO_BUILD)/final/inputs.sha256
 	@echo "flow: eco final"
 	@start=$$(date +%s); \
-	FLOW_BUILD=$(ECO_BUILD) FLOW_FILL_FROM=$(ECO_BASE_GDS) FLOW_FILL_LAYERS=8,10,30 \
+	FLOW_BUILD=$(ECO_BUILD) FLOW_FINAL_FROM=route FLOW_FILL_FROM=$(ECO_BASE_GDS) FLOW_FILL_LAYERS=8,10,30 \
 	$(PNR) -exit flow/final.tcl > $(ECO_BUILD)/final/final.log 2>&1 \
 	    || { tail -20 $(ECO_BUILD)/final/final.log; exit 1; }; \
 	echo "flow: eco final took $$(( $$(date +%s) - start )) s"

@@ -173,18 +173,29 @@ foreach buffer $wrapper_roots {
 puts "cts: [llength $wrapper_roots] wrapper sub-trees behind delay chains"
 
 # fmt_ready comes back against fmt_clk, which reaches its pin late after the
-# div2_clk edge (clock net and pad), so its capture register is clocked late
-# through a delay chain on a leaf of its own.
-set ready_clock [get_pins $ready_register/CLK]
-if {[llength $ready_clock] != 1} {
-    error "cts: no single clock pin on $ready_register"
+# div2_clk edge (clock tree, divider and output pad), so the byte bus registers
+# are clocked late as one group through a delay chain on the branches that
+# leave the pad's own leaf. The port skew of div2_clk stays within its bound
+# because every port register of the clock moves together.
+set pad_leaf [[[$block findInst $forwarded_clock_pad] findITerm c2p] getNet]
+set pad_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets [$pad_leaf getName]] -filter "direction == output"]]]
+set branch_net [get_nets -of_objects [get_pins $pad_buffer/A]]
+set branches {}
+foreach pin [get_pins -of_objects $branch_net -filter "direction == input"] {
+    if {[get_full_name $pin] ne "$pad_buffer/A"} {
+        lappend branches $pin
+    }
 }
-foreach cell $ready_delay {
-    set delay [insert_buffer -buffer_cell $cell -load_pins $ready_clock \
-        -buffer_name ready_delay -net_name ready_delay]
+if {[llength $branches] == 0 || [string match u_pad_* $pad_buffer] || [llength [$pad_leaf getITerms]] != 2} {
+    error "cts: $forwarded_clock_pad has no leaf of its own beside the register branches"
+}
+foreach cell $byte_bus_delay {
+    set delay [insert_buffer -buffer_cell $cell -load_pins $branches \
+        -buffer_name byte_bus_delay -net_name byte_bus_delay]
     lappend kept_cells [$block findInst [get_full_name $delay]]
+    set branches [get_pins [get_full_name $delay]/A]
 }
-puts "cts: [get_full_name $ready_clock] behind [llength $ready_delay] delay cells"
+puts "cts: [llength $byte_bus_delay] delay cells ahead of the byte bus register branches of [get_full_name $branch_net]"
 
 global_connect
 detailed_placement

@@ -7,18 +7,21 @@ read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# the scan data pin with sign-off's least hold slack, at the fast corner
-set hold_pin {u_core.u_buffer_b.u_table.write_data_q[10]$_DFF_PP0_/SCD}
+# the endpoint of sign-off's worst setup path in this mode
+set end $::env(FLOW_FILL_ENDPOINT)
+set end_object [get_pins -quiet $end]
+if {[llength $end_object] == 0} {
+    set end_object [get_ports -quiet $end]
+}
+if {[llength $end_object] != 1} {
+    error "fill timing: no pin or port $end"
+}
 
 proc judge {label} {
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-    puts "fill timing: $label"
-    report_worst_slack -max -digits 3
-    report_tns -digits 3
+    puts [format "fill timing: %s: endpoint slack %.4f, worst slack %.4f" $label \
+        [get_property $::end_object slack_max] [sta::worst_slack_cmd max]]
     report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
-    report_worst_slack -min -digits 3
-    puts "hold at the fast corner:"
-    report_checks -path_delay min -corner fast -to [get_pins $::hold_pin] -format end -digits 3
 }
 judge "without fill"
 

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_corners
-read_db $build_dir/route/$design.odb
+# the repaired layout, or the wiring of a metal-only change
+set start [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "test_repair"}]
+read_db $build_dir/$start/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl

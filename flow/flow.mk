@@ -79,17 +79,21 @@ $(eval $(call flow_stage,spares,$(FLOW_BUILD)/place/weaverbird.odb $(FLOW_SDC) f
 $(eval $(call flow_stage,cts,$(FLOW_BUILD)/spares/weaverbird.odb $(FLOW_SDC) flow/cts.tcl $(flow_common)))
 $(eval $(call flow_stage,test_hold,$(FLOW_BUILD)/cts/weaverbird.odb $(wildcard constraints/*.sdc) flow/test_hold.tcl $(flow_common)))
 $(eval $(call flow_stage,route,$(FLOW_BUILD)/test_hold/weaverbird.odb flow/route.tcl $(flow_common)))
-$(eval $(call flow_stage,final,$(FLOW_BUILD)/route/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
+$(eval $(call flow_stage,repair,$(FLOW_BUILD)/route/weaverbird.odb $(FLOW_SDC) flow/repair.tcl $(flow_common)))
+$(eval $(call flow_stage,test_repair,$(FLOW_BUILD)/repair/weaverbird.odb $(wildcard constraints/*.sdc) flow/test_repair.tcl flow/repair.tcl $(flow_common)))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/test_repair/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
 
 $(FLOW_BUILD)/spares/weaverbird.def: $(FLOW_BUILD)/spares/weaverbird.odb
 $(FLOW_BUILD)/cts/weaverbird.def: $(FLOW_BUILD)/cts/weaverbird.odb
 $(FLOW_BUILD)/final/weaverbird.def $(FLOW_BUILD)/final/weaverbird.gds: $(FLOW_BUILD)/final/weaverbird.odb
 
-.PHONY: spares cts test_hold route final clock-offset clock-offset-fails picture-routed
+.PHONY: spares cts test_hold route repair test_repair final clock-offset clock-offset-fails picture-routed
 spares: $(FLOW_BUILD)/spares/weaverbird.odb
 cts: $(FLOW_BUILD)/cts/weaverbird.odb
 test_hold: $(FLOW_BUILD)/test_hold/weaverbird.odb
 route: $(FLOW_BUILD)/route/weaverbird.odb
+repair: $(FLOW_BUILD)/repair/weaverbird.odb
+test_repair: $(FLOW_BUILD)/test_repair/weaverbird.odb
 final: $(FLOW_BUILD)/final/weaverbird.odb
 
 # macro clock lead over the wrapper registers, at both corners
@@ -115,18 +119,31 @@ clock-offset-fails: $(FLOW_BUILD)/cts/weaverbird.def
 	    > $(FLOW_BUILD)/cts/late.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by" $(FLOW_BUILD)/cts/late.log
 
-# the routed slack again with the GDS's metal fill as grounded neighbours, an
-# estimate that sign-off does not make
-.PHONY: fill-timing
-fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_boxes.py
+# each mode's worst setup path of sign-off at the slow corner, again with the
+# GDS's metal fill as grounded neighbours in the flow's own extraction and
+# timer: an estimate that sign-off does not make
+FILL_REPORT ?= build/signoff/report.json
+FILL_MODES := func bist capture shift
+
+.PHONY: fill-timing fill-timing-fails
+fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_boxes.py flow/fill_table.py
 	mkdir -p $(FLOW_BUILD)/fill
 	$(PYTHON_EXE) flow/fill_boxes.py $< $(FLOW_BUILD)/fill/boxes.txt
-	FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt $(PNR) -exit flow/fill_timing.tcl \
-	    > $(FLOW_BUILD)/fill/fill_timing.log 2>&1 || { tail -20 $(FLOW_BUILD)/fill/fill_timing.log; exit 1; }
-	awk '/^fill timing:|^worst slack|^tns/ {print} /max_delay\/setup group core_clk/ {core = 1} \
-	    core && /\((MET|VIOLATED)\)/ {print "core_clk worst: " $$0; core = 0} \
-	    /^hold at the fast corner/ {hold = 1} \
-	    hold && /\((MET|VIOLATED)\)/ {print "hold: " $$0; hold = 0}' $(FLOW_BUILD)/fill/fill_timing.log
+	python3 flow/fill_table.py ends $(FILL_REPORT) > $(FLOW_BUILD)/fill/ends.txt
+	while read mode endpoint slack; do \
+	    FLOW_SDC=constraints/$$mode.sdc FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt FLOW_FILL_ENDPOINT="$$endpoint" \
+	    $(PNR) -exit flow/fill_timing.tcl > $(FLOW_BUILD)/fill/$$mode.log 2>&1 \
+	        || { tail -20 $(FLOW_BUILD)/fill/$$mode.log; exit 1; }; \
+	done < $(FLOW_BUILD)/fill/ends.txt
+	python3 flow/fill_table.py table $(FLOW_BUILD)/fill/ends.txt $(addprefix $(FLOW_BUILD)/fill/,$(addsuffix .log,$(FILL_MODES)))
+
+# the table must fail where sign-off's slack of one mode is below the loss
+fill-timing-fails: $(FLOW_BUILD)/fill/ends.txt
+	awk '$$1 == "func" { $$3 = "0.001" } { print }' $< > $(FLOW_BUILD)/fill/ends_low.txt
+	! cmp -s $< $(FLOW_BUILD)/fill/ends_low.txt
+	! python3 flow/fill_table.py table $(FLOW_BUILD)/fill/ends_low.txt \
+	    $(addprefix $(FLOW_BUILD)/fill/,$(addsuffix .log,$(FILL_MODES))) > $(FLOW_BUILD)/fill/low.log 2>&1
+	grep "^FAIL: mode func keeps" $(FLOW_BUILD)/fill/low.log
 
 picture-routed: runs/routed.png
 

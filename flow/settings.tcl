@@ -139,8 +139,8 @@ set bist_clock_gate u_core.u_clocks.u_bist_clock_gate.u_cell
 set sram_clock_buffer sg13g2_buf_16
 set wrapper_root_buffer sg13g2_buf_4
 set wrapper_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1}
-set ready_register {u_core.u_streamer.ready_q$_DFF_PP0_}
-set ready_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+set forwarded_clock_pad u_pad_fmt_clk
+set byte_bus_delay {sg13g2_dlygate4sd2_1}
 
 # repair, with room for the metal fill, which sign-off's parasitics leave out
 # and which took 0.044 ns from register paths in the flow's estimate

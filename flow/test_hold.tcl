@@ -16,13 +16,11 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 report_timing_summary test_mode
-# Each scan input reaches its chain's first flop straight from the pad. The
-# functional bound on the sample pins leaves about 0.30 ns of setup on that
-# hop, and hold in shift missed by up to 0.12 ns routed, so a rising-edge
-# head gets two small buffers, about 0.2 ns, and the hop is kept from repair,
-# which padded it past the functional bound. A dlygate4sd1 there left 3 ps of
-# setup. The placement estimate reads these hops about 0.1 ns worse than the
-# routed layout.
+# Each scan input reaches its chain's first flop straight from the pad, and
+# hold in shift missed by up to 0.12 ns routed, so a rising-edge head gets two
+# small buffers, about 0.2 ns, and the hop is kept from repair, which padded it
+# by far more. The placement estimate reads these hops about 0.1 ns worse than
+# the routed layout.
 foreach input $scan_inputs {
     set net [get_nets -of_objects [get_pins u_pad_$input/p2c]]
     foreach pin [get_pins -of_objects $net] {

@@ -233,7 +233,7 @@ module register_file_tb #(
             write_register(7'(address), (address == 2) ? 16'h0000 : 16'hFFFF);
         end
         expect_register(7'h00, 16'h5752, "ID written");
-        expect_register(7'h01, 16'h000F, "CONTROL written");
+        expect_register(7'h01, 16'h001F, "CONTROL written");
         expect_register(7'h03, 16'h7F00, "IRQ_ENABLE written");
         expect_register(7'h0C, 16'hFFFF, "PILOT_INC_1 written");
         for (int address = 0; address < 128; address++) begin
@@ -414,6 +414,26 @@ module register_file_tb #(
         expect_register(7'h02, 16'h0007, "sticky cleared");
         if (irq !== 1'b0) begin
             fail("irq after clearing all");
+        end
+
+        // active-low interrupt
+        write_register(7'h01, 16'h0010);
+        if (irq !== 1'b1) begin
+            fail("irq low with IRQ_LOW set and nothing pending");
+        end
+        pulse(b_overflow);
+        repeat (2) @(posedge clk);
+        #(1.0);
+        if (irq !== 1'b0) begin
+            fail("irq not asserted low for B_OVERFLOW with IRQ_LOW set");
+        end
+        write_register(7'h02, 16'h0200);
+        if (irq !== 1'b1) begin
+            fail("irq still low after clear with IRQ_LOW set");
+        end
+        write_register(7'h01, 16'h0000);
+        if (irq !== 1'b0) begin
+            fail("irq high after IRQ_LOW cleared");
         end
 
         // each event input raises irq through its own enable
