@@ -1,5 +1,5 @@
 # core_clk
-set core_period 6.0606
+set core_period 6.0605
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Each divided clock is created on its test multiplexer rather than on the divider
@@ -100,10 +100,11 @@ set_false_path -hold -from [get_clocks {core_clk div2_clk div4_clk spi_clk}] -to
 # scan_en is 0, so the hop from each of them to the scan data pin of its chain's
 # first flop carries no functional data. The kit's Liberty gives the scan data
 # checks of its scan flops no condition on SCE, so case analysis on scan_en
-# cannot remove them. The hops into a first flop on core_clk are cut here,
-# each found from its pad; shift mode times every hop. A first flop on another
-# clock (the falling-edge spi_miso register, on spi_clk in these modes) keeps
-# its hop timed, because the core period does not bound a path into spi_clk.
+# cannot remove them. The hops into a first flop on core_clk are bounded by
+# the afe_clk period instead of the core period, each found from its pad; a
+# false path would leave the crossing unbounded. A first flop on another clock
+# (the falling-edge spi_miso register, on spi_clk in these modes) is timed
+# within that period already. Shift mode times every hop.
 set core_clk_data {}
 foreach pin [all_registers -clock core_clk -data_pins] {
     dict set core_clk_data [get_full_name $pin] 1
@@ -112,7 +113,7 @@ foreach scan_input {afe_a_sample[0] afe_a_sample[1] afe_b_sample[0] afe_b_sample
     foreach pin [get_fanout -flat -endpoints_only -from [get_ports $scan_input]] {
         set name [get_full_name $pin]
         if {[string match */SCD $name] && [dict exists $core_clk_data $name]} {
-            set_false_path -from [get_ports $scan_input] -to $pin
+            set_max_delay 12.5 -ignore_clock_latency -from [get_ports $scan_input] -to $pin
         }
     }
 }
