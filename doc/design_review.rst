@@ -264,8 +264,11 @@ grade. Bench runs are named by their ``+test`` plusarg.
        period, not the core period, so the written reason would be false
        for it.
      - low
-     - The false path covers only hops into a chain head on ``core_clk``,
-       each found from its pad in the constraints, in func and bist. The
-       hop into ``spi_miso`` stays timed, and shift times all four.
+     - Only the hops into a chain head on ``core_clk`` get an exception,
+       each found from its pad in the constraints, in func and bist. It is
+       a bound of one ``afe_clk`` period rather than a false path, because
+       sign-off's crossing check counts a false path on an ``afe_clk`` to
+       ``core_clk`` path as an unbounded crossing. The hop into
+       ``spi_miso`` stays timed, and shift times all four.
      - sign-off timing and exceptions checks with their record of what
        each exception covers; shift timing of all four hops

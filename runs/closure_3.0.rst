@@ -65,9 +65,13 @@ estimate of the equalizer from -0.82 to -0.27 ns; it was not taken.
 The three classes were fixed at their cause:
 
 - The scan input hops carry no data in func and bist, where ``scan_en`` is
-  0. The three hops into a chain head on ``core_clk`` are cut there, each
-  found from its pad in the constraints; the hop into the falling-edge
-  ``spi_miso`` head stays timed, and shift times all four.
+  0. The three hops into a chain head on ``core_clk`` were first cut there,
+  each found from its pad in the constraints. Sign-off's crossing check then
+  failed them as afe_clk to core_clk paths without a bound (a false path
+  overrides the crossing's bound), so they are bounded by the 12.5 ns
+  ``afe_clk`` period instead, which they meet. The hop into the
+  falling-edge ``spi_miso`` head stays timed as before, and shift times all
+  four.
 - The SRAM read paths gain the wrapper clock offset once the trees are
   built (1.17 ns at the slow corner, as in release 2.1).
 - The late ready capture clock leaves the staging logic too little of its
