@@ -63,6 +63,40 @@ foreach inst $macros {
     lappend wrapper_roots $buffer
     puts "cts: [llength $sinks] clock sinks of $wrapper behind [$buffer getName]"
 }
+# The byte bus registers hang on a buffer of their own, apart from the fmt_clk
+# pad on the same divided clock, so that their branch can be delayed alone
+# after the tree is built.
+set pad_net [[[$block findInst $forwarded_clock_pad] findITerm c2p] getNet]
+set sinks {}
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm [$pad_net getITerms] {
+    set sink [$iterm getInst]
+    if {[$sink getName] eq $forwarded_clock_pad || ![$iterm isInputSignal]} {
+        continue
+    }
+    lappend sinks $iterm
+    lassign [$sink getLocation] x y
+    set sum_x [expr {$sum_x + $x * $unit}]
+    set sum_y [expr {$sum_y + $y * $unit}]
+}
+if {[llength $sinks] == 0} {
+    error "cts: no register beside $forwarded_clock_pad on [$pad_net getName]"
+}
+set byte_bus_root [odb::dbInst_create $block [[ord::get_db] findMaster $wrapper_root_buffer] byte_bus_clock_root_buffer]
+$byte_bus_root setLocation [ord::microns_to_dbu [expr {$sum_x / [llength $sinks]}]] \
+    [ord::microns_to_dbu [expr {$sum_y / [llength $sinks]}]]
+$byte_bus_root setPlacementStatus PLACED
+[$byte_bus_root findITerm A] connect $pad_net
+set net [odb::dbNet_create $block byte_bus_clock_root]
+$net setSigType CLOCK
+[$byte_bus_root findITerm X] connect $net
+foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+}
+puts "cts: [llength $sinks] byte bus registers behind [$byte_bus_root getName]"
+
 global_connect
 detailed_placement
 
@@ -174,28 +208,18 @@ puts "cts: [llength $wrapper_roots] wrapper sub-trees behind delay chains"
 
 # fmt_ready comes back against fmt_clk, which reaches its pin late after the
 # div2_clk edge (clock tree, divider and output pad), so the byte bus registers
-# are clocked late as one group through a delay chain on the branches that
-# leave the pad's own leaf. The port skew of div2_clk stays within its bound
-# because every port register of the clock moves together.
-set pad_leaf [[[$block findInst $forwarded_clock_pad] findITerm c2p] getNet]
-set pad_buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets [$pad_leaf getName]] -filter "direction == output"]]]
-set branch_net [get_nets -of_objects [get_pins $pad_buffer/A]]
-set branches {}
-foreach pin [get_pins -of_objects $branch_net -filter "direction == input"] {
-    if {[get_full_name $pin] ne "$pad_buffer/A"} {
-        lappend branches $pin
-    }
-}
-if {[llength $branches] == 0 || [string match u_pad_* $pad_buffer] || [llength [$pad_leaf getITerms]] != 2} {
-    error "cts: $forwarded_clock_pad has no leaf of its own beside the register branches"
-}
+# are clocked late as one group through a delay ahead of their own root
+# buffer. The port skew of div2_clk stays within its bound because every port
+# register of the clock moves together.
+set input [get_pins [$byte_bus_root getName]/A]
 foreach cell $byte_bus_delay {
-    set delay [insert_buffer -buffer_cell $cell -load_pins $branches \
+    set delay [insert_buffer -buffer_cell $cell -load_pins $input \
         -buffer_name byte_bus_delay -net_name byte_bus_delay]
     lappend kept_cells [$block findInst [get_full_name $delay]]
-    set branches [get_pins [get_full_name $delay]/A]
+    set input [get_pins [get_full_name $delay]/A]
 }
-puts "cts: [llength $byte_bus_delay] delay cells ahead of the byte bus register branches of [get_full_name $branch_net]"
+lappend kept_cells $byte_bus_root
+puts "cts: [llength $byte_bus_delay] delay cells ahead of [$byte_bus_root getName]"
 
 global_connect
 detailed_placement
