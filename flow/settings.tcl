@@ -150,7 +150,7 @@ set setup_margin 0.1
 set cap_margin 10
 set test_sdc constraints/shift.sdc
 set scan_input_hold_margin 1.0
-set scan_input_delay_cells {sg13g2_buf_1 sg13g2_buf_1}
+set scan_input_delay_cells {sg13g2_dlygate4sd3_1}
 set hold_margin 0.1
 set hold_delay_cell sg13g2_dlygate4sd3_1
 set scan_hold_cells_max 6

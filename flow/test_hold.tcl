@@ -17,10 +17,12 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 report_timing_summary test_mode
 # Each scan input reaches its chain's first flop straight from the pad, and
-# hold in shift missed by up to 0.12 ns routed, so a rising-edge head gets two
-# small buffers, about 0.2 ns, and the hop is kept from repair, which padded it
-# by far more. The placement estimate reads these hops about 0.1 ns worse than
-# the routed layout.
+# hold in shift missed by up to 0.12 ns routed, so a rising-edge head gets a
+# delay cell, about 0.6 ns at the slow corner, and the hop is kept from
+# repair, which padded it by far more. Two small buffers, about 0.2 ns, left
+# the hop 0.04 ns short at the slow corner at 165 MHz. The functional bound
+# on these hops is the afe_clk period, so the delay costs no functional
+# setup.
 foreach input $scan_inputs {
     set net [get_nets -of_objects [get_pins u_pad_$input/p2c]]
     foreach pin [get_pins -of_objects $net] {
