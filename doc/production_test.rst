@@ -32,18 +32,18 @@ not scan cells and are in no chain.
    * - 0
      - ``afe_a_sample[1]``
      - ``fmt_data[3]``
-     - 1,173
-     - 1,173
+     - 1,174
+     - 1,174
    * - 1
      - ``afe_a_sample[0]``
      - ``fmt_data[2]``
-     - 1,175
      - 1,174
+     - 1,173
    * - 2
      - ``afe_b_sample[1]``
      - ``fmt_data[1]``
-     - 1,173
-     - 1,173
+     - 1,174
+     - 1,174
    * - 3
      - ``afe_b_sample[0]``
      - ``fmt_data[0]``
@@ -54,26 +54,24 @@ Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
 scan input at the falling edge of the cycle in which it is driven, so that
 chain needs one shift cycle fewer than its number of flops. The last flop of
 each chain is the ``fmt_data`` output register itself, so the scan output
-needs no multiplexer. The counts are those of release 2.1, 4,695 flops in
-all. Release 2.1's ECO put its new register (IRQ_LOW, in the spare flop
-``spare_36_flop_0``) into chain 1 between
-``u_core.u_channel_a.u_pilot.amplitude_1[23]`` and
-``u_core.u_channel_a.u_pilot.amplitude_2[23]``, so chain 1 has one flop more
-than in release 2.0. The base's chains are read from the placement log,
-which lists every chain from its scan input to its scan output, and the
-ECO's from its plan log. The 70 spare flops that the ECO left unused are on
-no chain: their data, scan and reset inputs are tied low, so they hold 0 in
-shift and capture and need no pattern. A chain that does not start with the
-falling-edge register starts on a flop of the ungated core clock, behind two
-small buffers from its scan input pad, because the tester drives the input
-1.5 ns after the edge. Release 2.0 had chains of 1,173, 1,174, 1,173 and
-1,174 flops, release 1.1 had 1,169, 1,174, 1,169 and 1,170, and release 1.0
-had 1,170 in chain 1.
+needs no multiplexer. The counts are those of release 3.0, 4,696 flops in
+all, read from the placement log, which lists every chain from its scan
+input to its scan output. Release 3.0 has IRQ_LOW and the ready register
+``ready_core`` in its sources, one flop more than release 2.1's ECO chip
+(1,173, 1,175, 1,173 and 1,174), whose IRQ_LOW was a spare flop. The 71
+spare flops are on no chain: their data, scan and reset inputs are tied
+low, so they hold 0 in shift and capture and need no pattern. A chain that
+does not start with the falling-edge register starts on a flop of the
+ungated core clock, behind a delay cell from its scan input pad, because
+the tester drives the input 1.5 ns after the edge. Release 2.0 had chains
+of 1,173, 1,174, 1,173 and 1,174 flops, release 1.1 had 1,169, 1,174, 1,169
+and 1,170, and release 1.0 had 1,170 in chain 1.
 
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
-Capture runs at 137.5 MHz with every input held and every output masked.
+Capture runs at 165 MHz with every input held and every output masked,
+and timing is signed off for it at that rate.
 A pattern takes 1,175 tester cycles: 1,174 shift cycles for the longest
 chain, during which the previous pattern's response is unloaded, and one
 capture cycle. At 25 MHz that is 47.00 us a pattern, and a test set of N
@@ -86,7 +84,7 @@ Memory self-test
 
 The self-test runs March C- on all ten macros at once, with a solid and then
 a checkerboard background. It is run in the functional mode (``test_mode``
-and ``scan_en`` low) with ``core_clk`` at up to 137.5 MHz:
+and ``scan_en`` low) with ``core_clk`` at up to 165 MHz:
 
 1. Assert ``rst_n`` low, start ``core_clk``, and release ``rst_n``. Keep
    ``spi_cs_n`` high for 1 us after the release.

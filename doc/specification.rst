@@ -675,8 +675,10 @@ counted.
    * - total
      - up to 20
 
-The testbench measures 16.9 cycles at most over its workload, which leaves
-six cycles to the bound.
+The testbench measures 15.3 cycles at most over its workload at 165 MHz,
+which leaves ten cycles to the bound, and 16.9 cycles at 137.5 MHz. The
+worst case depends on where the ``afe_clk`` edges of the workload fall in
+the ``div4_clk`` cycle, which differs between the two clocks.
 
 Self-test length
 ~~~~~~~~~~~~~~~~
