@@ -57,10 +57,17 @@ detector failed at placement, after the trees or routed. On the routed
 layout of the first sign-off run below, the nearest ones had +0.56 ns
 (pilot, ``step[6]`` to ``magnitude_q[23]``) and more than +0.6 ns
 (equalizer, Viterbi). Synthesis reads these paths more than 1.5 ns worse
-than the layout does, and no stage was added to them. A trial of one more
-equalizer stage moved the tree register up two levels and split the final
-adder, for 216 more flops over the two channels, and took synthesis's
-estimate of the equalizer from -0.82 to -0.27 ns; it was not taken.
+than the layout does, and no stage was added to them. Two trials were
+built and tested on the unit and chip testbenches, and not taken:
+
+- One more equalizer stage (the tree register two levels higher and a
+  register inside the final adder) took synthesis's estimate of the
+  equalizer from -0.82 to -0.27 ns for 216 more flops over the two
+  channels, and the writer's drain to exactly its bound of eight cycles.
+- Two more pilot steps (the multiply in two halves, the accumulators in a
+  ring so that the magnitude needs no tone select, the compare in a step of
+  its own) took the pilot's worst estimate from -1.21 to -0.81 ns for 64
+  more flops, and the servo latency from 15.27 to 17.21 cycles at 6.061 ns.
 
 The three classes were fixed at their cause:
 
