@@ -195,7 +195,7 @@ resolves late.
      - Waveform
    * - ``core_clk``
      - in
-     - 137.5 MHz (7.2727 ns), 25 MHz for scan shift
+     - up to 165 MHz (6.0605 ns), 25 MHz for scan shift
      - 50% duty cycle in the constraints
    * - ``afe_clk``
      - in
@@ -207,11 +207,11 @@ resolves late.
      - idle low (SPI mode 0), 50% duty cycle in the constraints
    * - ``fmt_clk``
      - out
-     - 68.75 MHz, ``core_clk`` divided by 2
+     - 82.5 MHz at 165 MHz, ``core_clk`` divided by 2
      - from a divider register
    * - ``servo_clk``
      - out
-     - 34.375 MHz, ``core_clk`` divided by 4
+     - 41.25 MHz at 165 MHz, ``core_clk`` divided by 4
      - from a divider register
 
 The interface chapter bounds the duty cycle of ``afe_clk`` alone. The design
@@ -237,7 +237,7 @@ In normal operation a board must not:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff`` from
+``make handoff`` writes the views of release 3.0 into ``build/handoff`` from
 the final database (``build/final``). The router reads the final database once for each corner,
 with the Liberty views of that corner and the constraints of the functional
 mode, so the timing views hold the functional mode alone. The slow run
@@ -359,6 +359,51 @@ the layout for later changes in the metal layers alone. View sizes of the
 release 2.1 ECO chip (``make handoff`` at ``79ff938``): LEF 522,307 bytes,
 netlist 4,685,669, SPEF 45,760,644, slow Liberty 109,632, fast Liberty
 108,440, SDC 11,183 and GDS 125,126,854.
+
+Release 3.0 is a new layout of the whole chip for a 165 MHz grade. The die,
+the outline, the pad ring, the bond pads and the pin order are those of the
+earlier releases, and the pad list generated from its layout is the same.
+Its sources are those of release 2.1 with IRQ_LOW folded in, so ``irq``
+keeps the polarity rule above, and the IRQ_LOW register is an ordinary
+register of the register file (``u_core.u_registers.irq_low``) on scan
+chain 1 rather than a spare flop.
+
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - ``fmt_clk``
+     - ``servo_clk``
+     - Releases
+   * - 137.5 MHz
+     - 7.2727 ns
+     - 68.75 MHz
+     - 34.375 MHz
+     - 1.0 to 2.1
+   * - 165 MHz
+     - 6.0605 ns
+     - 82.5 MHz
+     - 41.25 MHz
+     - 3.0
+
+Timing of release 3.0 is signed off at 165 MHz alone. That covers any
+``core_clk`` down to 137.5 MHz, because every setup check either scales with
+the core period, and has more time at a slower clock, or is a board budget
+given in ns against its own clock (``afe_clk``, ``spi_clk``, scan shift),
+which the core clock does not change, and no hold check depends on the
+period. The workload also passes at 137.5 MHz in simulation
+(``make workload-137``). The bit clock, the SPI clock, scan shift and every
+board budget are unchanged. The servo latency bound is in core cycles, so
+it shortens in time at 165 MHz.
+
+At the pins, one more byte may follow a drop of ``fmt_ready``: at most two,
+against the three that the interface allows, because ready passes through a
+second register inside the chip. The views change in their contents: the
+netlist holds the ready register ``u_core.u_streamer.ready_core``, the byte
+bus clock's root buffer and delay cell (``byte_bus_clock_root_buffer``,
+``byte_bus_delay*``), and 2,343 spare cells, each tied input with a tie
+cell of its own, and the Liberty models give the timing at 165 MHz.
 
 Open items
 ----------

@@ -1,6 +1,30 @@
 Release notes
 =============
 
+Release 3.0
+-----------
+
+Release 3.0 is commit ``078828e``. It is a 165 MHz grade of the chip, laid
+out anew: the function of release 2.1 with the interrupt polarity folded
+into the sources, the same pins, pad ring, outline, memories and modes, and
+the core clock at 6.0605 ns in func, bist and capture. The locked testbench
+is release 2.1's, with every run at ``+period_ns=6.061``, and the workload
+also passes at 7.273 ns (``make workload-137``). The ECO configuration and
+its patch left the tip; the spare cell stage and the metal-only ECO scripts
+stay for the next change.
+
+The layout needed no pipeline stage in the datapath: after the clock trees
+the pilot demodulator, the equalizer and the Viterbi detector meet the new
+period with margin, and synthesis's estimate, which missed by up to 1.2 ns,
+was left to the layout. The ready capture register and the other byte bus
+registers are clocked late as one group behind a delay cell on a root
+buffer of their own, and ready reaches the streamer through a second
+register, so one more byte may follow a drop of ``fmt_ready`` (two, against
+three allowed). The scan input hops into chain heads on ``core_clk`` are
+bounded by the ``afe_clk`` period in func and bist. Two repair stages work
+on the extracted routed wiring, and each tied spare input has a tie cell of
+its own. The run records are "Closure at 165 MHz" and "Release 3.0".
+
 Release 2.1
 -----------
 
@@ -110,10 +134,14 @@ Rebuilding an earlier release
 -----------------------------
 
 A clone of the repository does not carry the release tags, so each release is
-rebuilt from its commit:
+rebuilt from its commit. The lock check compares a checkout with the limits
+locked today, so for a release before 3.0 it fails on the core period; that
+release's own limits are the copies in its ``signoff/``.
 
 .. code-block:: sh
 
+   git checkout 078828e && make signoff        # release 3.0
+   git checkout 078828e && make handoff        # views of release 3.0
    git checkout 79ff938 && make signoff        # release 2.1: its base and the ECO chip
    git checkout 79ff938 && make handoff        # views of release 2.1
    git checkout bdb9aba && make signoff        # release 2.0

@@ -244,3 +244,84 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 51.3% (utilization check)
      - release_2.1
+   * - 3.0, synthesis at 6.061 ns
+     - synthesis
+     - -1.21 (estimate)
+     - -354 (estimate)
+     -
+     -
+     -
+     - 26,114 logic cells
+     - closure_3.0
+   * - 3.0, first placement at 6.061 ns
+     - placement
+     - -0.977 (scan input hops), -0.020 (SRAM read)
+     -
+     -
+     -
+     -
+     - 49%
+     - closure_3.0
+   * - 3.0, ready capture clocked late alone
+     - clock trees
+     - -0.467 (ready to the streamer)
+     -
+     -
+     -
+     -
+     -
+     - closure_3.0
+   * - 3.0, t1: ``ready_core``, ready capture behind 2.2 ns
+     - sign-off timing, routed
+     - -1.702 (``fmt_ready``)
+     -
+     - +0.034
+     -
+     -
+     -
+     - closure_3.0
+   * - 3.0, t2: byte bus registers late as a group
+     - sign-off timing, routed
+     - -0.026
+     -
+     - +0.028
+     -
+     -
+     -
+     - closure_3.0
+   * - 3.0, t3: one delay cell, repair on extracted wiring
+     - sign-off timing, routed
+     - +0.102
+     -
+     - -0.009 (shift, fast)
+     -
+     -
+     -
+     - closure_3.0
+   * - 3.0, t4: test-mode hold repaired on extracted wiring
+     - sign-off, all checks
+     - +0.079
+     -
+     - +0.047
+     -
+     - 0
+     -
+     - closure_3.0
+   * - 3.0, period 6.0605 ns, scan hops bounded, own byte bus root
+     - sign-off timing, routed
+     - +0.267
+     -
+     - -0.044 (shift, slow, scan input hop)
+     -
+     -
+     -
+     - closure_3.0
+   * - 3.0, delay cell ahead of each rising-edge chain head
+     - sign-off timing, routed
+     - +0.227
+     -
+     - +0.127
+     -
+     -
+     -
+     - closure_3.0
