@@ -361,7 +361,16 @@ Each crossing between unrelated clocks has one scheme:
        core_clk and in afe_clk
 
 Each crossing and each asynchronous input is bounded to one core_clk period
-(6.0606 ns) in the constraints, with hold not checked.
+(6.0605 ns) in the constraints, with hold not checked. The period is 0.1 ps
+under 165 MHz so that the divided clocks, twice and four times it, stay
+within 12.121 and 24.242 ns. The hops from the four scan input pads to the
+first flop of each chain carry no data in func and bist, where ``scan_en``
+is 0, and the scan flops' Liberty gives their scan data checks no condition
+on the scan enable. The three hops into a first flop on core_clk are
+bounded by one afe_clk period (12.5 ns) instead, and the hop into the
+falling-edge ``spi_miso`` register, on spi_clk in these modes, is timed
+between the two clocks. In shift, where the capture register of
+``fmt_ready`` takes its scan data, the path from that pin is cut.
 
 ``spi_cs_n`` high resets only the SPI bit count and shift register,
 asynchronously. Its fall leads the first rising ``spi_clk`` edge by half a

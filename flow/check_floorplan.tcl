@@ -289,6 +289,20 @@ proc through_buffers {net} {
     return $loads
 }
 
+# the register behind a net, back over the repeaters that repair puts in front
+# of an output pad
+proc driver_through_buffers {net} {
+    set driver [net_driver $net]
+    while {$driver ne "NULL" && [repeater_output $driver] ne "NULL"} {
+        set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm I]}]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            break
+        }
+        set driver [net_driver [$input getNet]]
+    }
+    return $driver
+}
+
 # spare flops stay off the chains and out of shift
 set flops {}
 set spares {}
@@ -317,7 +331,7 @@ set chained {}
 set lengths {}
 foreach input $scan_inputs output $scan_outputs {
     set net [pad_net u_pad_$input p2c]
-    set tail [net_driver [pad_net u_pad_$output c2p]]
+    set tail [driver_through_buffers [pad_net u_pad_$output c2p]]
     set chain {}
     while 1 {
         set next {}
