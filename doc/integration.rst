@@ -403,7 +403,12 @@ second register inside the chip. The views change in their contents: the
 netlist holds the ready register ``u_core.u_streamer.ready_core``, the byte
 bus clock's root buffer and delay cell (``byte_bus_clock_root_buffer``,
 ``byte_bus_delay*``), and 2,343 spare cells, each tied input with a tie
-cell of its own, and the Liberty models give the timing at 165 MHz.
+cell of its own, and the Liberty models give the timing at 165 MHz. View
+sizes of the release 3.0 build (``make handoff`` at ``078828e``): LEF
+509,238 bytes, netlist 4,962,128, SPEF 47,947,442, slow Liberty 109,366,
+fast Liberty 108,172, SDC 11,716 and GDS 126,662,908. The core draws 31.1
+mW on the workload at 165 MHz (27.0 mW in release 2.1 at 137.5 MHz), about
+3.4 mA more from the 1.2 V core supply.
 
 Open items
 ----------

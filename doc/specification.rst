@@ -709,24 +709,24 @@ the constraints state as a minimum output delay of 0. ``fmt_ready`` is valid
 6.5 ns after the ``fmt_clk`` edge at its pin, and its capture register
 samples it on the next ``div2_clk`` edge, a byte period of 12.121 ns after
 the launching one. In the routed layout at the slow corner ``fmt_clk``
-reaches its pin 8.10 ns after the ``core_clk`` edge at its own pin (the core
+reaches its pin 7.66 ns after the ``core_clk`` edge at its own pin (the core
 clock tree to the divider, the divider, the test multiplexer, the
 ``div2_clk`` tree and the 30 mA pad into 10 pF), while the byte bus
-registers are clocked 3.86 ns after it. Ready therefore reaches its capture
-register 15.67 ns after the launching edge, and the next edge comes at
-15.98 ns. Less 0.22 ns of uncertainty and 0.36 ns of setup time, with 0.40
-ns of credit for the clock path that launch and capture share, that leaves
-0.13 ns, about what the metal fill is estimated to take from a port path.
+registers would be clocked 3.36 ns after it. Ready therefore reaches its
+capture register 15.41 ns after the launching edge, and the next edge would
+come at 15.48 ns. Less 0.22 ns of uncertainty and 0.34 ns of setup time,
+with 0.35 ns of credit for the clock path that launch and capture share,
+that misses by about 0.13 ns.
 
 The byte bus registers, the ready capture register among them, are
 therefore clocked late as one group through a delay cell
-(sg13g2_dlygate4sd2_1, about 0.36 ns at the slow corner) on branches of the
-``div2_clk`` tree of their own, beside the leaf of the ``fmt_clk`` pad. The
-capture then keeps 0.49 ns of setup at the slow corner and 1.56 ns of hold
-at the fast corner, and the bus outputs keep 3.1 ns of setup. A delay on the
-capture register alone would set it apart from the other ten port registers
-of the clock by more than the 0.5 ns that sign-off allows them (1.2 ns in
-shift). In shift the capture register takes its scan data, so the
+(sg13g2_dlygate4sd2_1, about 0.36 ns at the slow corner) ahead of a root
+buffer of their own, apart from the ``fmt_clk`` pad on the same divided
+clock. The capture then keeps 0.23 ns of setup at the slow corner and 1.63
+ns of hold at the fast corner, and the bus outputs keep 2.7 ns of setup. A
+delay on the capture register alone would set it apart from the other ten
+port registers of the clock by more than the 0.5 ns that sign-off allows
+them (1.2 ns in shift). In shift the capture register takes its scan data, so the
 constraints cut the path from ``fmt_ready``, which would otherwise be padded
 for hold against the late clock at the cost of its functional setup.
 

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-read_corners
+# the slow corner alone, as sign-off times one corner at a time
+read_libraries
 read_db $build_dir/final/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -20,8 +21,8 @@ if {[llength $end_object] != 1} {
 proc judge {label} {
     extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
     puts [format "fill timing: %s: endpoint slack %.4f, worst slack %.4f" $label \
-        [get_property $::end_object slack_max] [sta::worst_slack_cmd max]]
-    report_checks -path_delay max -corner slow -group_path_count 3 -format end -digits 3
+        [get_property $::end_object slack_max] [worst_slack -max]]
+    report_checks -path_delay max -group_path_count 3 -format end -digits 3
 }
 judge "without fill"
 

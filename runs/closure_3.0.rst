@@ -22,8 +22,9 @@ pilot demodulator, the equalizer and the Viterbi detector::
     Endpoint u_core.u_channel_b.u_pilot.amplitude_2[23]$_DFF_PP0_/D, slack -0.8049, from u_core.u_channel_b.u_pilot.magnitude_i[5]$_DFF_PP0_/CLK
 
 Mapping for the shorter period takes 291 more logic cells than release 2.1
-at 7.273 ns (25,821 to 26,112 before the two new registers), mostly NAND2,
-NOR2 and AOI21 in place of AOI22 and inverters.
+at 7.273 ns in this first synthesis (25,821 to 26,112 before the two new
+registers), mostly NAND2, NOR2 and AOI21 in place of AOI22 and inverters,
+and 409 more at the release's 6.0605 ns (record "Sizing the equalizer").
 
 Placement and clock trees
 -------------------------
@@ -121,6 +122,18 @@ Sign-off timing runs
      - +0.079
      - +0.047
      - pass
+   * - t5
+     - core period 6.0605 ns, scan input hops bounded by 12.5 ns, byte bus
+       registers on a root buffer of their own
+     - +0.267
+     - -0.044 (shift, slow, a scan input hop)
+     - pass
+   * - t6
+     - a delay cell ahead of each rising-edge chain head in place of two
+       small buffers (the release layout)
+     - +0.227 (``fmt_ready``)
+     - +0.127
+     - pass
 
 In t1 the ready path failed by more than the plan's margin, because the
 flow's hold repair with the shift constraints had put five delay cells
@@ -146,6 +159,19 @@ resizes such gates and routes only the nets that it touched. Its hold
 repair sees only the functional constraints, which left the chain hop of
 t3 at -9 ps, so a second pass with the shift constraints follows it
 (``flow/test_repair.tcl``).
+
+A full sign-off of the t4 layout then failed two constraint checks. At
+6.0606 ns the divided clocks came out at 12.1212 and 24.2424 ns, over the
+locked 12.121 and 24.242 ns, so the core period became 6.0605 ns. The
+crossing check took the false paths on the scan input hops for unbounded
+afe_clk to core_clk crossings, so those hops got the 12.5 ns bound instead.
+In the new layout the tree builder gave the ``fmt_clk`` pad a leaf shared
+with registers, so the byte bus registers now get a root buffer of their own
+before the tree is built. With the hop's functional bound relaxed, the two
+small buffers ahead of each rising-edge chain head became one delay cell,
+which cleared the shift hold miss of t5. In the release layout (t6)
+``fmt_ready`` keeps +0.227 ns of setup, with ``fmt_clk`` at its pin 4.3 ns
+after the ``div2_clk`` edge at the registers, and 1.63 ns of hold.
 
 Unchecked here: the flow's timer in a two-corner session gives the
 forwarded clock the slow corner's latency at the fast one, so its own

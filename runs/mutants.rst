@@ -186,3 +186,16 @@ register file's tap address decode, is caught by the ``spi`` run. One mutant
 is set aside (mutant 6, a self-test request register of head A's track 0
 without reset) and one proved equivalent (mutant 14, the SPI frame bit count
 without reset), as the check reports them.
+
+Release 3.0
+-----------
+
+Release 3.0 folds IRQ_LOW into the register file and adds ``ready_core`` to
+the streamer, and its testbench runs every test at 6.061 ns. Its draw
+(mutants check of the whole run of the release commit) gives 28 of 30 over
+all modules and 20 of 20 in control logic. The survivors are mutants 0 and
+21 again, at the same lines, for the reasons above, and the unit benches
+still catch both (``make units-fails``). Six mutants were set aside by the
+check's rules and redrawn, as in release 2.0. The register file unit bench
+now also checks the active-low interrupt, and a planted fault that ignores
+IRQ_LOW fails it.

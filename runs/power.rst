@@ -185,6 +185,102 @@ the core. The other units are within 0.01 mW of release 2.0. The ECO chip
 draws the same to 0.01 mW (47.52 mW, core 27.00 mW), because its new logic
 switches only on CONTROL writes and interrupts.
 
+Release 3.0
+-----------
+
+Release 3.0 runs the core at 165 MHz. The power check of the release build
+(whole sign-off run of commit ``078828e``, ``make power-groups`` on its
+instances) against the release 2.1 base, at the same workload:
+
+.. list-table:: Power by cell class (mW, workload run)
+   :header-rows: 1
+
+   * - Class
+     - Cells 2.1
+     - Release 2.1 base
+     - Cells 3.0
+     - Release 3.0
+   * - flops
+     - 4,694
+     - 14.35
+     - 4,696
+     - 16.07
+   * - clock gates
+     - 79
+     - 0.26
+     - 79
+     - 0.31
+   * - clock tree
+     - 1,026
+     - 7.59
+     - 1,023
+     - 9.29
+   * - delay chains
+     - 30
+     - 0.14
+     - 30
+     - 0.17
+   * - logic
+     - 25,899
+     - 3.65
+     - 27,768
+     - 4.10
+   * - spare cells
+     - 994
+     - 0.41
+     - 2,343
+     - 0.49
+   * - macros
+     - 10
+     - 0.59
+     - 10
+     - 0.67
+   * - core (goal at most 36.0)
+     -
+     - 27.00
+     -
+     - 31.11
+   * - pads
+     - 158
+     - 20.52
+     - 158
+     - 23.84
+   * - total
+     -
+     - 47.52
+     -
+     - 54.95
+
+.. list-table:: Largest units (mW, core classes)
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1 base
+     - Release 3.0
+   * - ``u_channel_a.u_equalizer``, ``u_channel_b.u_equalizer``
+     - 4.06, 4.11
+     - 4.77, 4.71
+   * - ``u_channel_a.u_viterbi``, ``u_channel_b.u_viterbi``
+     - 3.19, 3.23
+     - 3.38, 3.37
+   * - ``u_streamer``
+     - 1.47
+     - 1.97
+   * - spare cells and their clock leaves
+     - 1.05
+     - 1.29
+   * - ``u_servo``
+     - 0.73
+     - 0.94
+
+The core draws 15% more at a clock 20% faster. The workload runs for the
+same time in both, so the datapath's activity per second is set by the
+sample rate and grows less than the clock, while the clock tree and the
+flops' clock pins (9.29 and most of the 16.07 mW) grow with it. The logic
+class holds 1,869 more cells: the mapping for the shorter period and the
+repair and hold buffers of the layout. The pads draw more because
+``fmt_clk`` and ``servo_clk`` toggle 20% faster into their 10 pF.
+
 Not checked
 -----------
 

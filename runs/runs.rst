@@ -325,3 +325,12 @@ over the core. Records of the runs are in the files named in the last column.
      -
      -
      - closure_3.0
+   * - release 3.0, whole run
+     - sign-off
+     - +0.227
+     - 0.00
+     - +0.127 (fast)
+     -
+     - 0
+     - 52.9% (utilization check)
+     - release_3.0

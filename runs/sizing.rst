@@ -113,10 +113,10 @@ Release 3.0
 -----------
 
 Release 3.0 synthesizes the sources of release 2.1 with IRQ_LOW folded in
-and the ``ready_core`` register added, at 6.061 ns instead of 7.273 ns. The
-size check counts 26,114 logic cells (``synth_cells`` 26,883 with buffers
-and ties; size check of the release 3.0 build), 293 more than release 2.0
-and the release 2.1 base:
+and the ``ready_core`` register added, at 6.0605 ns instead of 7.273 ns. The
+size check counts 26,232 logic cells (``synth_cells`` 27,008 with buffers
+and ties; whole sign-off run of the release commit), 411 more than release
+2.0 and the release 2.1 base:
 
 .. list-table::
    :header-rows: 1
@@ -128,17 +128,20 @@ and the release 2.1 base:
    * - ``ready_core``, the register between the ready capture and the
        streamer
      - +1
-   * - mapping for the shorter period: NAND2, NOR2, AOI21, OR2, NAND3B and
-       inverters of larger drive in place of AOI22, NAND3 and small
-       inverters
-     - +291
+   * - mapping for the shorter period: NAND2, NOR2, AOI21, O21AI, AND2 and
+       OR2 and inverters of larger drive in place of AOI22, XOR2, NAND4 and
+       small inverters
+     - +409
    * - total
-     - +293
+     - +411
 
 No pipeline stage was added to the datapath, so the count rises by the two
-registers and by the mapping alone (record "Closure at 165 MHz"). The rise
-from the mapping, 1.1%, is more than the added stages, which the targets of
-release 3.0 asked for, and is listed as open. The count stays 16% under the
-planned 31,000. The 2,343 spare cells (71 groups of 33, now with one tie
-cell for each of the 22 tied inputs) are outside this count; 568 of them
-are logic cells by the same rule, as in release 2.1.
+registers and by the mapping alone (record "Closure at 165 MHz"). How many
+cells the mapping takes varies with the constraints: the first synthesis at
+6.0606 ns gave 26,114, and a build with synthesis's area goal at 6.0605 ns
+gave the same 26,232. The rise from the mapping, 1.6%, is more than the
+added stages that the targets of release 3.0 allow, and is listed as open.
+The count stays 15% under the planned 31,000. The 2,343 spare cells (71
+groups of 33, now with one tie cell for each of the 22 tied inputs) are
+outside this count; 568 of them are logic cells by the same rule, as in
+release 2.1.

@@ -196,3 +196,48 @@ offset of at least 1.166 ns slow and 0.503 ns fast.
 
 Not checked here: DRC, LVS, gate-level simulation, crossings, the RTL
 comparison, IR drop and the other checks that the sign-off run left out.
+
+Release 3.0: a tie cell for each input
+--------------------------------------
+
+In release 2.1, 255 of the 1,562 tied inputs were points that a tie net
+passed through on its way to another input, so 152 spare cells could not
+be taken alone. Release 3.0 gives each tied input a tie cell of its own, 16
+tie-low and 6 tie-high cells a group, so that every tie net has one input
+and no wire of it can pass through another. A group now holds 33 cells and
+needs about 340 um2 of free sites, which the rows beside the datapath offer
+only at some lattice points within 30 um, so the groups are packed in rows
+30 um wide (20 um before) at the nearest place with room within 45 um (30
+um before). The spare reach script now also fails on a tie net with more
+than one input, and ``make spare-reach-fails`` shows it on a copy in which
+one tie net reaches a second input.
+
+.. list-table:: Release 3.0 build (whole sign-off run of the release commit)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.1 base
+     - Release 3.0
+   * - spare cells, in 71 groups
+     - 994
+     - 2,343
+   * - tie cells
+     - 213
+     - 1,562
+   * - tied inputs that a tie net passes through
+     - 255 (in 152 cells)
+     - 0
+   * - largest routed distance from a logic cell to a group (bound 150 um)
+     - 138.0 um
+     - 142.0 um
+   * - spare cells' own power (cells and leakage)
+     - 0.41 mW
+     - 0.49 mW
+
+The count of inputs that a tie net passes through comes from the ECO
+scripts' pin survey (``flow/eco_wire.py pins``) on the routed layout of the
+release build, which tries to take each spare pin off its net: all 3,195
+spare pins came free, and none is a junction. The 15 junctions that the
+survey reports are scan data pins of chain flops, which the ECO may rewire
+too and which are no spares. With their clock leaves the spares draw
+1.29 mW of the core's 31.11 mW at 165 MHz (1.05 of 27.00 in release 2.1).
