@@ -28,6 +28,11 @@ link_design weaverbird
 # scan_en has no reader until the chains are stitched
 set_dont_touch [get_cells u_pad_*]
 
+# An SDC line that synthesis can't run is only a warning, so a missing period
+# would leave the core clock out unnoticed.
+if {![info exists ::env(CORE_PERIOD)]} {
+    error "CORE_PERIOD is not set"
+}
 read_sdc -read_dir constraints constraints/func.sdc
 
 synthesize -stages $out/stages
