@@ -1,9 +1,19 @@
 include tools/tools.mk
 
+# The layout is built and repaired at the 165 MHz grade. Each grade's core
+# period is kept in its sign-off configuration, and the constraints read it
+# from CORE_PERIOD.
+grade_period = $(shell sed -n 's/^core_period = "\(.*\)"$$/\1/p' signoff/$(1).toml)
+export CORE_PERIOD := $(call grade_period,weaverbird)
+ifeq ($(CORE_PERIOD),)
+$(error no core_period in signoff/weaverbird.toml)
+endif
+GRADES := weaverbird weaverbird-137
+
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/eco build/spare-reach-fails build/signoff build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/eco build/spare-reach-fails build/signoff build/signoff-137 build/signoff-ci-137 build/signoff-bench-137 build/design-grades build/design-grades-fails build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -54,20 +64,41 @@ equiv-fails: $(NETLIST)
 early: $(NETLIST)
 	signoff run signoff/weaverbird.toml --early $(NETLIST) --out build/signoff-early
 
-# the constraint check must fail on a copy of func.sdc with a slower core clock
+# the constraint check must fail with a slower core clock
 early-fails: $(NETLIST)
 	mkdir -p build/early-fails
-	sed 's/^set core_period .*/set core_period 8.0/' constraints/func.sdc > build/early-fails/func.sdc
-	sed 's#"constraints/func.sdc"#"build/early-fails/func.sdc"#' signoff/weaverbird.toml > build/early-fails/weaverbird.toml
-	! signoff run build/early-fails/weaverbird.toml --early $(NETLIST) --out build/early-fails/out \
+	! signoff run signoff/weaverbird.toml -D core_period=8.0 --early $(NETLIST) --out build/early-fails/out \
 	    > build/early-fails/early.log 2>&1
 	grep "fail period/func: core_clk: 8 ns" build/early-fails/early.log
 
 size: $(NETLIST)
 	signoff run signoff/weaverbird.toml --only size --out build/signoff-size -v
 
-bench:
+bench: design-grades
 	signoff run signoff/weaverbird.toml --only lock,design,bench --out build/signoff-bench
+	signoff run signoff/weaverbird-137.toml --only lock,design,bench --out build/signoff-bench-137
+
+# the design file of the 137.5 MHz grade is generated from design.json; the
+# committed copy must equal a fresh one
+GRADE_DESIGN ?= design.json
+GRADE_BUILD ?= build/design-grades
+
+.PHONY: design-grades design-grades-fails
+design-grades:
+	mkdir -p $(GRADE_BUILD)
+	python3 signoff/design_grade.py --design $(GRADE_DESIGN) --limits signoff/weaverbird-137.limits.toml \
+	    --out $(GRADE_BUILD)/design-137.json
+	cmp -s $(GRADE_BUILD)/design-137.json design-137.json \
+	    || { echo "FAIL: design-137.json differs from what signoff/design_grade.py gives"; exit 1; }
+
+# it must fail where design.json has changed and the grade's file has not
+design-grades-fails:
+	mkdir -p build/design-grades-fails
+	sed 's/"seconds": 40/"seconds": 39/' design.json > build/design-grades-fails/design.json
+	! cmp -s design.json build/design-grades-fails/design.json
+	! $(MAKE) --no-print-directory design-grades GRADE_DESIGN=build/design-grades-fails/design.json \
+	    GRADE_BUILD=build/design-grades-fails > build/design-grades-fails/run.log 2>&1
+	grep "^FAIL: design-137.json differs" build/design-grades-fails/run.log
 
 -include flow/flow.mk
 -include flow/test.mk
@@ -117,7 +148,8 @@ build/equiv-placed/passed: build/equiv-placed/inputs.sha
 equiv-placed: build/equiv-placed/passed
 
 # views of the chip for chip integration: GDS, LEF, netlist, SDC, one SPEF, and
-# Liberty at each corner, each corner's timing view in a run of its own
+# Liberty at each corner, each corner's timing view in a run of its own, and
+# the constraints of each grade
 .PHONY: handoff
 handoff: final
 	rm -rf build/handoff
@@ -126,28 +158,12 @@ handoff: final
 	    FLOW_BUILD=build HANDOFF_CORNER=$$corner $(PNR) -exit flow/handoff.tcl > build/handoff/$$corner.log 2>&1 \
 	        || { tail -20 build/handoff/$$corner.log; exit 1; }; \
 	done
+	for grade in $(GRADES); do \
+	    CORE_PERIOD=$$(sed -n 's/^core_period = "\(.*\)"$$/\1/p' signoff/$$grade.toml) HANDOFF_CORNER=constraints \
+	    HANDOFF_SDC=$$grade.sdc FLOW_BUILD=build $(PNR) -exit flow/handoff.tcl > build/handoff/$$grade.log 2>&1 \
+	        || { tail -20 build/handoff/$$grade.log; exit 1; }; \
+	done
 	cp build/final/weaverbird.gds build/handoff/weaverbird.gds
-
-# the workload at release 2.1's core period, 7.273 ns, outside sign-off, whose
-# bench runs are at 6.061 ns; the bench prints its figures
-KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-KIT_MODELS := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-    $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
-MACRO_MODELS := tb/macros/sram_fault_model.sv tb/macros/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
-    tb/macros/RM_IHPSG13_1P_256x16_c2_bm_bist.sv
-WORKLOAD_SLOW := build/workload-137
-
-.PHONY: workload-137
-workload-137:
-	rm -rf $(WORKLOAD_SLOW) && mkdir -p $(WORKLOAD_SLOW)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN \
-	    -DFUNCTIONAL -DUNIT_DELAY= -Itb --top-module weaverbird_tb -Mdir $(WORKLOAD_SLOW)/model -o bench \
-	    $(KIT_MODELS) $(MACRO_MODELS) $(RTL) tb/weaverbird_tb.sv > $(WORKLOAD_SLOW)/build.log 2>&1 \
-	    || { tail -20 $(WORKLOAD_SLOW)/build.log; exit 1; }
-	$(WORKLOAD_SLOW)/model/bench +test=workload +seed=1 +period_ns=7.273 > $(WORKLOAD_SLOW)/run.log 2>&1 \
-	    || { tail -20 $(WORKLOAD_SLOW)/run.log; exit 1; }
-	grep "^FIGURE\|^SUMMARY" $(WORKLOAD_SLOW)/run.log
-	grep -q "^BENCH PASS" $(WORKLOAD_SLOW)/run.log
 
 # pad list of the final layout, compared with the interface chapter's ports
 PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -174,17 +190,31 @@ pad-list-fails: build/final/weaverbird.def
 	    > $(PAD_LIST_BUILD)/flipped.log 2>&1; test $$? -eq 1
 	grep "^FAIL: port fmt_ready is an input in the layout and an output in the interface chapter" $(PAD_LIST_BUILD)/flipped.log
 
-# every check of the chip, from the RTL to the sealed GDS; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv. An ECO configuration adds its own target, signoff-eco
-# (eco/eco.mk).
+# every check of the chip at both grades, from the RTL to the sealed GDS, on
+# the one layout; SIGNOFF_FLAGS=--record renews runs/signoff.csv, and the two
+# runs then go one after the other, since each rewrites that file
 SIGNOFF_FLAGS ?=
-.PHONY: signoff signoff-base power-groups
-signoff: signoff-base
-	$(MAKE) --no-print-directory fill-timing fill-timing-fails workload-137
+SIGNOFF_JOBS ?= 7
+SIGNOFF_SIDE_BY_SIDE := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
 
-signoff-base: final clock-offset scan-shift four-state pad-list pad-list-fails spare-reach spare-reach-fails \
-    shift-exception shift-exception-fails
-	signoff run signoff/weaverbird.toml --out build/signoff $(SIGNOFF_FLAGS)
+.PHONY: signoff signoff-inputs $(addprefix signoff-,$(GRADES)) slack-table power-groups
+signoff: signoff-inputs
+	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(GRADES))
+	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails
+
+signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
+    spare-reach-fails shift-exception shift-exception-fails
+
+signoff-weaverbird:
+	signoff run signoff/weaverbird.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_FLAGS) \
+	    > build/signoff.log 2>&1; status=$$?; tail -n 40 build/signoff.log; exit $$status
+
+signoff-weaverbird-137:
+	signoff run signoff/weaverbird-137.toml -j $(SIGNOFF_JOBS) --out build/signoff-137 $(SIGNOFF_FLAGS) \
+	    > build/signoff-137.log 2>&1; status=$$?; tail -n 40 build/signoff-137.log; exit $$status
+
+slack-table:
+	python3 flow/slack_table.py build/signoff/report.json build/signoff-137/report.json --labels "165 MHz" "137.5 MHz"
 
 # the power check's instances grouped by unit and by cell class
 POWER_INSTANCES ?= build/signoff/power/instances.tsv
@@ -194,13 +224,14 @@ power-groups:
 
 # the checks of every landing
 .PHONY: ci bench-ci early-placed
-bench-ci:
+bench-ci: design-grades
 	signoff run signoff/weaverbird.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	signoff run signoff/weaverbird-137.toml --only lock,design,bench --out build/signoff-ci-137
 
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed
 
-ci: bench-ci place equiv-placed early-placed check-floorplan
+ci: bench-ci design-grades-fails place equiv-placed early-placed check-floorplan
 
 clean:
 	rm -rf $(CLEAN)

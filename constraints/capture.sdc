@@ -1,4 +1,4 @@
-set test_period 6.0605
+set test_period $::env(CORE_PERIOD)
 set scan_enable 0
 source constraints/test.sdc
 

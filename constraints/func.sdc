@@ -1,5 +1,7 @@
 # core_clk
-set core_period 6.0605
+# Each speed grade gives its own core period in CORE_PERIOD, taken from the
+# environment, so that both grades time the one layout with these files.
+set core_period $::env(CORE_PERIOD)
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Each divided clock is created on its test multiplexer rather than on the divider

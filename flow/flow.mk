@@ -119,31 +119,38 @@ clock-offset-fails: $(FLOW_BUILD)/cts/weaverbird.def
 	    > $(FLOW_BUILD)/cts/late.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by" $(FLOW_BUILD)/cts/late.log
 
-# each mode's worst setup path of sign-off at the slow corner, again with the
-# GDS's metal fill as grounded neighbours in the flow's own extraction and
-# timer: an estimate that sign-off does not make
-FILL_REPORT ?= build/signoff/report.json
+# each mode's worst setup path of sign-off at the slow corner, at each grade,
+# again with the GDS's metal fill as grounded neighbours in the flow's own
+# extraction and timer: an estimate that sign-off does not make
+FILL_RUNS ?= weaverbird=build/signoff weaverbird-137=build/signoff-137
 FILL_MODES := func bist capture shift
+FILL_LOGS := $(addprefix $$out/,$(addsuffix .log,$(FILL_MODES)))
 
 .PHONY: fill-timing fill-timing-fails
 fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_boxes.py flow/fill_table.py
 	mkdir -p $(FLOW_BUILD)/fill
 	$(PYTHON_EXE) flow/fill_boxes.py $< $(FLOW_BUILD)/fill/boxes.txt
-	python3 flow/fill_table.py ends $(FILL_REPORT) > $(FLOW_BUILD)/fill/ends.txt
-	while read mode endpoint slack; do \
-	    FLOW_SDC=constraints/$$mode.sdc FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt FLOW_FILL_ENDPOINT="$$endpoint" \
-	    $(PNR) -exit flow/fill_timing.tcl > $(FLOW_BUILD)/fill/$$mode.log 2>&1 \
-	        || { tail -20 $(FLOW_BUILD)/fill/$$mode.log; exit 1; }; \
-	done < $(FLOW_BUILD)/fill/ends.txt
-	python3 flow/fill_table.py table $(FLOW_BUILD)/fill/ends.txt $(addprefix $(FLOW_BUILD)/fill/,$(addsuffix .log,$(FILL_MODES)))
+	for run in $(FILL_RUNS); do \
+	    grade=$${run%%=*}; out=$(FLOW_BUILD)/fill/$$grade; mkdir -p $$out; \
+	    period=$$(sed -n 's/^core_period = "\(.*\)"$$/\1/p' signoff/$$grade.toml); \
+	    test -n "$$period" || { echo "FAIL: no core_period in signoff/$$grade.toml"; exit 1; }; \
+	    python3 flow/fill_table.py ends $${run#*=}/report.json > $$out/ends.txt || exit 1; \
+	    while read mode endpoint slack; do \
+	        CORE_PERIOD=$$period FLOW_SDC=constraints/$$mode.sdc FLOW_FILL=$(FLOW_BUILD)/fill/boxes.txt \
+	        FLOW_FILL_ENDPOINT="$$endpoint" $(PNR) -exit flow/fill_timing.tcl > $$out/$$mode.log 2>&1 \
+	            || { tail -20 $$out/$$mode.log; exit 1; }; \
+	    done < $$out/ends.txt; \
+	    echo "$$grade, core period $$period ns"; \
+	    python3 flow/fill_table.py table $$out/ends.txt $(FILL_LOGS) || exit 1; \
+	done
 
 # the table must fail where sign-off's slack of one mode is below the loss
-fill-timing-fails: $(FLOW_BUILD)/fill/ends.txt
-	awk '$$1 == "func" { $$3 = "0.001" } { print }' $< > $(FLOW_BUILD)/fill/ends_low.txt
-	! cmp -s $< $(FLOW_BUILD)/fill/ends_low.txt
-	! python3 flow/fill_table.py table $(FLOW_BUILD)/fill/ends_low.txt \
-	    $(addprefix $(FLOW_BUILD)/fill/,$(addsuffix .log,$(FILL_MODES))) > $(FLOW_BUILD)/fill/low.log 2>&1
-	grep "^FAIL: mode func keeps" $(FLOW_BUILD)/fill/low.log
+fill-timing-fails: out = $(FLOW_BUILD)/fill/weaverbird
+fill-timing-fails: $(FLOW_BUILD)/fill/weaverbird/ends.txt
+	awk '$$1 == "func" { $$3 = "0.001" } { print }' $< > $(out)/ends_low.txt
+	! cmp -s $< $(out)/ends_low.txt
+	! python3 flow/fill_table.py table $(out)/ends_low.txt $(subst $$out,$(out),$(FILL_LOGS)) > $(out)/low.log 2>&1
+	grep "^FAIL: mode func keeps" $(out)/low.log
 
 picture-routed: runs/routed.png
 

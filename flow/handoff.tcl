@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# one corner a run, so that each view holds that corner's delays alone
+# one corner a run, so that each view holds that corner's delays alone, and a
+# run of its own for each grade's constraints
 set corner $::env(HANDOFF_CORNER)
 if {$corner eq "fast"} {
     set liberty_files $fast_liberty_files
@@ -22,6 +23,11 @@ rename set_driving_cell {}
 rename board_driving_cell set_driving_cell
 source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
+
+if {$corner eq "constraints"} {
+    write_sdc $out/$::env(HANDOFF_SDC)
+    exit
+}
 
 # parasitics and timing view
 # the kit gives one set of extraction rules, so the slow run writes the
@@ -46,5 +52,4 @@ if {$corner eq "slow"} {
     }
     write_verilog -remove_cells [lsort -unique $layout_only] $out/$design.v
     write_abstract_lef $out/$design.lef
-    write_sdc $out/$design.sdc
 }
