@@ -13,7 +13,7 @@ GRADES := weaverbird weaverbird-137
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/eco build/spare-reach-fails build/signoff build/signoff-137 build/signoff-ci-137 build/signoff-bench-137 build/design-grades build/design-grades-fails build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/glitch build/eco build/spare-reach-fails build/signoff build/signoff-137 build/signoff-ci-137 build/signoff-bench-137 build/design-grades build/design-grades-fails build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -102,6 +102,7 @@ design-grades-fails:
 
 -include flow/flow.mk
 -include flow/test.mk
+include flow/glitch.mk
 
 # unit benches and the reference model
 UNIT_BENCHES := $(basename $(wildcard tests/units/*_tb.f)) tests/mbist_fault/mbist_fault_tb
@@ -200,7 +201,7 @@ SIGNOFF_SIDE_BY_SIDE := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
 .PHONY: signoff signoff-inputs $(addprefix signoff-,$(GRADES)) slack-table power-groups
 signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(GRADES))
-	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails
+	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
 
 signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
     spare-reach-fails shift-exception shift-exception-fails
