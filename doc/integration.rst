@@ -237,11 +237,12 @@ In normal operation a board must not:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 3.0 into ``build/handoff`` from
+``make handoff`` writes the views of release 3.1 into ``build/handoff`` from
 the final database (``build/final``). The router reads the final database once for each corner,
 with the Liberty views of that corner and the constraints of the functional
 mode, so the timing views hold the functional mode alone. The slow run
-also writes the views that do not depend on the corner.
+also writes the views that do not depend on the corner, and a run for each
+grade writes that grade's constraints.
 
 .. list-table::
    :header-rows: 1
@@ -265,11 +266,12 @@ also writes the views that do not depend on the corner.
        fillers
      - none
      - the router's netlist writer, in the slow run
-   * - ``weaverbird.sdc``
-     - the functional constraints as the timer read them, board loads of
-       10 pF included, the board's input driver left out (see below)
+   * - ``weaverbird.sdc``, ``weaverbird-137.sdc``
+     - the functional constraints of the 165 MHz and the 137.5 MHz grade as
+       the timer read them, board loads of 10 pF included, the board's input
+       driver left out (see below)
      - none
-     - the timer, in the slow run
+     - the timer, in a run of its own for each grade
    * - ``weaverbird_slow.lib``, ``weaverbird_fast.lib``
      - timing model of the chip at its pins, with the clock trees propagated
        and the wires of ``weaverbird.spef``
@@ -280,7 +282,7 @@ also writes the views that do not depend on the corner.
      - one for both corners
      - extraction of the final database with the platform's RC rules, in the
        slow run
-   * - ``slow.log``, ``fast.log``
+   * - ``slow.log``, ``fast.log``, ``weaverbird.log``, ``weaverbird-137.log``
      - the log of each run
      -
      -
@@ -380,22 +382,22 @@ chain 1 rather than a spare flop.
      - 7.2727 ns
      - 68.75 MHz
      - 34.375 MHz
-     - 1.0 to 2.1
+     - 1.0 to 2.1, and 3.1
    * - 165 MHz
      - 6.0605 ns
      - 82.5 MHz
      - 41.25 MHz
-     - 3.0
+     - 3.0 and 3.1
 
-Timing of release 3.0 is signed off at 165 MHz alone. That covers any
-``core_clk`` down to 137.5 MHz, because every setup check either scales with
-the core period, and has more time at a slower clock, or is a board budget
-given in ns against its own clock (``afe_clk``, ``spi_clk``, scan shift),
-which the core clock does not change, and no hold check depends on the
-period. The workload also passes at 137.5 MHz in simulation
-(``make workload-137``). The bit clock, the SPI clock, scan shift and every
-board budget are unchanged. The servo latency bound is in core cycles, so
-it shortens in time at 165 MHz.
+From release 3.1 both grades are signed off on the one layout of release
+3.0: 165 MHz as ``weaverbird`` and 137.5 MHz as ``weaverbird-137``. The
+netlist, GDS, LEF, SPEF and Liberty views are the same for both, and only
+the constraints differ. ``make handoff`` writes ``weaverbird.sdc`` for the
+165 MHz grade and ``weaverbird-137.sdc`` for the 137.5 MHz grade, which
+differ in the core period (6.0605 and 7.2725 ns) and the bounds that follow
+it. The bit clock, the SPI clock, scan shift, every board budget and the
+scan input hops (12.5 ns) are the same in both. The servo latency bound is
+in core cycles, so it is longer in time at 137.5 MHz.
 
 At the pins, one more byte may follow a drop of ``fmt_ready``: at most two,
 against the three that the interface allows, because ready passes through a
@@ -410,11 +412,15 @@ fast Liberty 108,172, SDC 11,716 and GDS 126,662,908. The core draws 31.1
 mW on the workload at 165 MHz (27.0 mW in release 2.1 at 137.5 MHz), about
 3.4 mA more from the 1.2 V core supply.
 
+The views of release 3.1 (``make handoff`` at ``849ef84``) equal those of
+release 3.0, and ``weaverbird-137.sdc`` has 11,716 bytes. At 137.5 MHz the
+core draws 27.85 mW on the workload.
+
 Open items
 ----------
 
-The sign-off has one open item. It changes neither the outline, the pads nor
-the board timing.
+The sign-off of each grade has one open item. It changes neither the
+outline, the pads nor the board timing.
 
 - The routing check counts the bond pad of each of the 42 signal pads, which
   is on TopMetal2, as a signal net above Metal5. No signal wire runs above

@@ -70,8 +70,10 @@ and 1,170, and release 1.0 had 1,170 in chain 1.
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
-Capture runs at 165 MHz with every input held and every output masked,
-and timing is signed off for it at that rate.
+Capture runs at the grade's core clock with every input held and every
+output masked: 165 MHz (6.0605 ns) for the 165 MHz grade and 137.5 MHz
+(7.2725 ns) for the 137.5 MHz grade. Timing is signed off for capture at
+each of these rates.
 A pattern takes 1,175 tester cycles: 1,174 shift cycles for the longest
 chain, during which the previous pattern's response is unloaded, and one
 capture cycle. At 25 MHz that is 47.00 us a pattern, and a test set of N
@@ -84,7 +86,7 @@ Memory self-test
 
 The self-test runs March C- on all ten macros at once, with a solid and then
 a checkerboard background. It is run in the functional mode (``test_mode``
-and ``scan_en`` low) with ``core_clk`` at up to 165 MHz:
+and ``scan_en`` low) with ``core_clk`` at up to the grade's frequency:
 
 1. Assert ``rst_n`` low, start ``core_clk``, and release ``rst_n``. Keep
    ``spi_cs_n`` high for 1 us after the release.

@@ -1,6 +1,24 @@
 Release notes
 =============
 
+Release 3.1
+-----------
+
+Release 3.1 signs off the layout of release 3.0 at both grades of the part,
+165 MHz (``weaverbird``) and 137.5 MHz (``weaverbird-137``), so that the
+slower grade is judged by a run on the current design rather than by the
+argument that 165 MHz covers it. The RTL, floorplan, layout and flow
+settings are unchanged, and the GDS is byte for byte that of release 3.0.
+The two configurations share ``signoff/common.toml``, and the constraints
+take the core period from ``CORE_PERIOD``: 6.0605 ns and 7.2725 ns. The
+bench of the 137.5 MHz grade runs at ``+period_ns=7.273``, from a design
+file generated from ``design.json``, and replaces ``make workload-137``.
+``make signoff`` runs both configurations, the slack table of both and the
+fill estimate at each, and ``make handoff`` writes an SDC for each grade.
+The project's own pending row on the logic cell count of release 3.0 is
+gone: the rise is explained in the sizing record, and the size check passes.
+The run record is "Release 3.1".
+
 Release 3.0
 -----------
 
@@ -135,12 +153,14 @@ Rebuilding an earlier release
 
 A clone of the repository does not carry the release tags, so each release is
 rebuilt from its commit. The lock check compares a checkout with the limits
-locked today, so for a release before 3.0 it fails on the core period; that
-release's own limits are the copies in its ``signoff/``.
+locked today, so for a release before 3.1 it fails: before 3.0 on the core
+period, and at 3.0 because no configuration includes the limits of the
+137.5 MHz grade. That release's own limits are the copies in its
+``signoff/``.
 
 .. code-block:: sh
 
-   git checkout 078828e && make signoff        # release 3.0
+   git checkout 078828e && make signoff        # release 3.0 (and make workload-137)
    git checkout 078828e && make handoff        # views of release 3.0
    git checkout 79ff938 && make signoff        # release 2.1: its base and the ECO chip
    git checkout 79ff938 && make handoff        # views of release 2.1

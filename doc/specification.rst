@@ -360,10 +360,18 @@ Each crossing between unrelated clocks has one scheme:
      - asserted asynchronously, released through a two-flop synchronizer in
        core_clk and in afe_clk
 
+The chip is made in two grades from one layout, 165 MHz and 137.5 MHz, which
+differ only in the core clock and the clocks divided from it. The
+frequencies above are those of the 165 MHz grade. At 137.5 MHz,
+``div2_clk`` and ``fmt_clk`` run at 68.75 MHz and ``div4_clk`` and
+``servo_clk`` at 34.375 MHz. The constraints are the same files for both
+grades and take the core period from ``CORE_PERIOD``: 6.0605 ns for 165 MHz
+and 7.2725 ns for 137.5 MHz. Each is a fraction of a picosecond under its
+frequency so that the divided clocks, twice and four times it, stay within
+12.121 and 24.242 ns, or 14.546 and 29.091 ns.
+
 Each crossing and each asynchronous input is bounded to one core_clk period
-(6.0605 ns) in the constraints, with hold not checked. The period is 0.1 ps
-under 165 MHz so that the divided clocks, twice and four times it, stay
-within 12.121 and 24.242 ns. The hops from the four scan input pads to the
+in the constraints, with hold not checked. The hops from the four scan input pads to the
 first flop of each chain carry no data in func and bist, where ``scan_en``
 is 0, and the scan flops' Liberty gives their scan data checks no condition
 on the scan enable. The three hops into a first flop on core_clk are
@@ -529,13 +537,13 @@ Modes and test
    * - capture
      - 1
      - 0
-     - core_clk at 165 MHz drives every flop
+     - core_clk at the grade's frequency drives every flop
 
 In shift mode the tester drives every input a quarter of the 40 ns period
 after the rising edge at its pin and holds it 1.5 ns, and strobes every
 output a quarter of the period before the next rising edge. During capture
 the tester holds every input and masks every output, so only paths between
-flops are timed at 165 MHz.
+flops are timed at the grade's core period.
 
 In test mode the clock multiplexers select ``core_clk`` for the afe_clk,
 spi_clk, div2_clk and div4_clk domains, the channel and self-test clock

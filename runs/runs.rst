@@ -334,3 +334,21 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.9% (utilization check)
      - release_3.0
+   * - 3.1, recording run, 165 MHz
+     - sign-off
+     - +0.227
+     - 0.00
+     - +0.127 (fast)
+     -
+     - 0
+     - 52.9% (utilization check)
+     - release_3.1
+   * - 3.1, recording run, 137.5 MHz
+     - sign-off
+     - +1.545
+     - 0.00
+     - +0.127 (fast)
+     -
+     - 0
+     - 52.9% (utilization check)
+     - release_3.1

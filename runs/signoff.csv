@@ -16,3 +16,20 @@ weaverbird,setup_slack_ns,0.227127
 weaverbird,synth_cells,27008
 weaverbird,timed_endpoints,53486
 weaverbird,wire_length_um,1.98617e+06
+weaverbird-137,bench_bist_cycles,5140
+weaverbird-137,bench_drain_cycles_per_byte,2
+weaverbird-137,bench_servo_latency_cycles,16.92
+weaverbird-137,cell_area_um2,614733
+weaverbird-137,core_area_um2,2.01534e+06
+weaverbird-137,core_power_mw,27.8514
+weaverbird-137,die_area_um2,4.67424e+06
+weaverbird-137,excepted_endpoints,6827
+weaverbird-137,exceptions,22
+weaverbird-137,hold_slack_ns,0.127151
+weaverbird-137,max_delays_ns,19.7725
+weaverbird-137,period_ns,7.2725
+weaverbird-137,power_mw,48.3792
+weaverbird-137,setup_slack_ns,1.54513
+weaverbird-137,synth_cells,27008
+weaverbird-137,timed_endpoints,53486
+weaverbird-137,wire_length_um,1.98617e+06
