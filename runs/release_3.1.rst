@@ -11,6 +11,30 @@ release 3.0. After the constraints took the period from ``CORE_PERIOD``,
 ``make final`` rebuilt the synthesized netlist, the DEF and the GDS byte for
 byte equal to those of the release 3.0 run.
 
+Release run
+-----------
+
+Release 3.1 is commit ``851cf02``, tagged ``v3.1``. The release run was a
+plain ``make signoff`` from a clean clone of that commit beside the locked
+files, with an empty build folder and without ``--record``, so the record
+check judged the figures committed in ``runs/signoff.csv``. It built the
+chip, ran the project's own checks and their planted faults, the two
+sign-off runs side by side, the slack table, the fill estimate at both
+grades and the glitch estimate, in 120 minutes::
+
+    PASS  drc          3 of 3 items passed, 5135 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 3870 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird-137 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The GDS equals that of release 3.0 byte for byte, and every slack, power
+and drop figure below, the fill table and the glitch table equal the
+recording run's and the first build's. The lock check passed in
+both (3 of 3). With CI beside it, the 165 MHz bench took 60 s for its twelve
+runs, over the bench's 40 s aim, which sign-off notes without failing.
+
 Recording run
 -------------
 
@@ -172,8 +196,22 @@ cycles), in which both heads read and the streamer drains the first track:
 - the RTL, whose outputs in the window (33,019 byte bus, 16,510 servo and
   504 SPI edges) equal those of (a) and (b).
 
-Power of each activity comes from the timer at the typical corner with the
-same parasitics, grouped by the units of ``make power-groups``.
+Run (a) does not end with BENCH PASS. The bench checks the outputs 1 ns
+after ``rst_n`` falls, and with delays the reset reaches the pads later, so
+run (a) prints exactly one error (``outputs after rst_n fell``). The table
+allows that one line and fails on any other, and the chip's outputs in the
+window are compared with those of (b) and the RTL instead. Runs (b) and RTL
+have no error.
+
+Power of each activity comes from OpenSTA in OpenROAD at the typical corner
+with the same parasitics, grouped by the units of ``make power-groups``.
+The simulator's activity is kept by net, so each pin takes the activity of
+its net, and the step fails if any connected pin is left without one. As in
+sign-off's power check, the step reads copies of the SRAM Liberty views whose
+read data arc is combinational, because the timer sets no activity on a net
+that a macro drives through a clocked arc. The router's timer gave each scan
+flop about half the clock pin power on the same activity (3.36 against
+6.95 uW), so it is not used for this step.
 
 .. list-table:: Glitch estimate at 165 MHz, mW (the project's estimate, not sign-off)
    :header-rows: 1
@@ -218,15 +256,20 @@ spare. The window is busier than the whole workload, whose average sign-off
 takes (33.13 mW without delays in the window against 31.11 mW), so the
 difference is taken as it is rather than scaled.
 
-The simulation leaves out the SRAM macros' inside, which are timed at their
-pins, the pads' own delays beyond the SDF, crosstalk and the metal fill, and
-it covers one window of one workload. It reported 1,562 timing check
+The simulation leaves out the SRAM macros' inside, which are behavioural
+models timed at their pins (290 nets, mostly read data, carry about 0.5 us of
+unknown value in the window, the same in both runs), crosstalk (coupling is
+grounded in the SPEF), the metal fill, IR drop on the delays and variation.
+Delays are inertial, so pulses narrower than a cell's delay are dropped. It
+covers one window of one workload, which is busier than the average. It reported 1,562 timing check
 violations over the whole run, 178 of them in the window, as warnings that
 did not change any value. Most are at the first stage of the FIFO write
 pointer synchronizers, where asynchronous data is expected. The rest, setup
-checks at the FIFO's entries and read pointer, ``head_switch_last`` and the
-servo's ``frame_a_difference``, are not explained here and are listed open;
-the chip's outputs in the window are still equal to the RTL's.
+checks at the FIFO's write pointer, entries and read pointer,
+``head_switch_last`` and the servo's ``frame_a_difference[15]`` (52 in the
+window), are not explained here and are listed open. The checks only warn
+and never make a value unknown, so metastability is not modelled, and the
+chip's outputs in the window are still equal to the RTL's.
 
 The script is seen to fail on run (b) given as run (a) ("the simulator
 reported no SDF annotation", "no more transitions than run (b)") and on a
@@ -298,6 +341,17 @@ Liberty views byte for byte equal to those of release 3.0, and
 ``weaverbird.sdc`` equal to release 3.0's. ``weaverbird-137.sdc`` (11,716
 bytes) differs from it only in the core period and the six delay bounds that
 follow it.
+
+Failed on the way
+-----------------
+
+No check of either configuration failed, and no RTL, floorplan, layout or
+flow setting was changed. Two of the glitch estimate's own checks failed
+while it was written. The annotation check failed while 42 wire delays to
+the bond pads found no place in the simulated netlist, so the bond pads are
+left out of both the netlist and the SDF. The power step's check failed with
+580 pins without activity, all on the SRAM read data nets, which led to the
+Liberty copies above.
 
 Not checked
 -----------

@@ -352,3 +352,12 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.9% (utilization check)
      - release_3.1
+   * - release 3.1, whole run, both grades
+     - sign-off
+     - +0.227 and +1.545
+     - 0.00
+     - +0.127 (fast)
+     -
+     - 0
+     - 52.9% (utilization check)
+     - release_3.1

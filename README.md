@@ -23,18 +23,20 @@ tied input with a tie cell of its own.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The whole sign-off runs of both
-configurations on commit `849ef84` end SIGNOFF OPEN with one open check
-each: the routing check counts the bond pads of the 42 signal pads as nets
+The design is **not signed off**. The release run of commit `851cf02`
+(tagged `v3.1`), a plain `make signoff` from a clean checkout, ends SIGNOFF
+OPEN for both configurations, with the record check passing and one open
+check each: the routing check counts the bond pads of the 42 signal pads as nets
 above Metal5, which is a fault of the check. Every other check passes, DRC,
 LVS, mutants and timing in all four modes at all three corners at both
 grades among them. `signoff/pending` lists the open item.
 
 ## Targets
 
-Figures come from the whole sign-off runs of both configurations on commit
-`849ef84` (recorded in `runs/release_3.1.rst` and `runs/signoff.csv`), from
-the bench runs named by their `+test` plusarg, and from the records in
+Figures come from the release run of commit `851cf02` (recorded in
+`runs/release_3.1.rst`; `runs/signoff.csv` holds the same figures from the
+recording run of `849ef84`), from the bench runs named by their `+test`
+plusarg, and from the records in
 `runs/`. Timing rests on the kit's Liberty views of the SRAM macros, and the
 metal fill, which lies in the GDS alone, is not in the extracted parasitics.
 
@@ -45,7 +47,7 @@ metal fill, which lies in the GDS alone, is not in the extracted parasitics.
 | Fill margin | every mode's worst setup path positive with the fill estimate | remains +0.113 ns func and bist, +0.117 capture, +1.452 shift | remains +1.329 ns func, bist and capture, +1.452 shift | `make fill-timing` (the flow's estimate, not sign-off) | met |
 | `fmt_ready` | captured on the next `div2_clk` edge | setup +0.227 ns | setup +2.651 ns | sign-off slack | met |
 | Core power | at most 36.0 mW on the workload | 31.11 mW (54.95 with the pads) | 27.85 mW (48.38 with the pads) | sign-off power, goal `core_power_mw` | met |
-| Core power with glitches | at most 36.0 mW | 35.12 mW: 31.11 and 4.01 mW of glitches over one pilot window | not estimated (27.85 mW without glitches) | `make glitch-power` (the project's estimate, not sign-off) | met |
+| Core power with glitches | at most 36.0 mW | 35.12 mW: 31.11 and 4.01 mW of glitches over one pilot window | not estimated (27.85 mW without glitches) | `make glitch-power` in the release run (the project's estimate, not sign-off) | met |
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 15.27 | 16.92 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | 5,140 | bench `bist` | met |
