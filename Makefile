@@ -227,7 +227,7 @@ power-groups:
 .PHONY: ci bench-ci early-placed
 bench-ci: design-grades
 	signoff run signoff/weaverbird.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci
-	signoff run signoff/weaverbird-137.toml --only lock,design,bench --out build/signoff-ci-137
+	signoff run signoff/weaverbird-137.toml --only lock,design --out build/signoff-ci-137
 
 early-placed: build/place/weaverbird.def
 	signoff run signoff/weaverbird.toml --early build/place/weaverbird.def --out build/signoff-early-placed

@@ -106,7 +106,8 @@ that rebuild them. Release 3.0 builds from `078828e`.
 
 ## Use
 
-    make ci          # bench of both grades, coverage and mutants, flow to placement,
+    make ci          # lock and design of both grades, bench, coverage and mutants at
+                     # 165 MHz, flow to placement,
                      # equivalence, early sign-off, floorplan check
     make synth       # synthesis to build/synth/weaverbird.v
     make place       # floorplan, macros, scan, power grid and placement
@@ -126,8 +127,11 @@ that rebuild them. Release 3.0 builds from `078828e`.
     make power-groups  # the power check's figures by unit and cell class
     make glitch-power  # glitch estimate: one pilot window with and without delays
 
-`make ci` is the test command, and `.ci/run` calls it. It runs lock, design
-and bench of both configurations. The build folder is `build/`. The tools
+`make ci` is the test command, and `.ci/run` calls it. It runs lock and
+design of both configurations and the bench of the 165 MHz grade. With the
+bench of the 137.5 MHz grade as well, CI took 1,588 s at `270fb2b`, over its
+20-minute aim, because each configuration builds its own bench, so only
+`make signoff` and `make bench` run that bench. The build folder is `build/`. The tools
 and their versions are listed in `tools/README.rst`, and the sign-off command
 `signoff` (1.6d) judges the results with `signoff/weaverbird.toml` (165 MHz)
 and `signoff/weaverbird-137.toml` (137.5 MHz), which share
