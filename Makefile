@@ -13,7 +13,7 @@ GRADES := weaverbird weaverbird-137
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := $(wildcard constraints/*.sdc)
 NETLIST := build/synth/weaverbird.v
-CLEAN := build/glitch build/eco build/spare-reach-fails build/signoff build/signoff-137 build/signoff-ci-137 build/signoff-bench-137 build/design-grades build/design-grades-fails build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
+CLEAN := build/glitch build/delayed build/scan-delay build/eco build/spare-reach-fails build/signoff build/signoff-137 build/signoff-ci-137 build/signoff-bench-137 build/design-grades build/design-grades-fails build/scansim build/equiv-placed build/signoff-ci build/signoff-early-placed build/synth build/equiv build/equiv-fails build/signoff-early build/early-fails build/signoff-size build/signoff-bench
 
 .PHONY: synth equiv equiv-fails early early-fails size bench clean FORCE
 
@@ -103,6 +103,8 @@ design-grades-fails:
 -include flow/flow.mk
 -include flow/test.mk
 include flow/glitch.mk
+include flow/delayed.mk
+include flow/scan_delay.mk
 
 # unit benches and the reference model
 UNIT_BENCHES := $(basename $(wildcard tests/units/*_tb.f)) tests/mbist_fault/mbist_fault_tb
@@ -199,9 +201,19 @@ SIGNOFF_JOBS ?= 7
 SIGNOFF_SIDE_BY_SIDE := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
 
 .PHONY: signoff signoff-inputs $(addprefix signoff-,$(GRADES)) slack-table power-groups
+# The delayed simulations read sign-off's extracted wiring, so they follow
+# the two runs, beside the estimates.
+.PHONY: signoff-estimates delayed-all
 signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(GRADES))
+	$(MAKE) --no-print-directory -j2 signoff-estimates delayed-all
+
+signoff-estimates:
 	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
+
+delayed-all:
+	$(MAKE) --no-print-directory -j$(DELAYED_JOBS) delayed-sim delayed-sim-fails scan-delay scan-delay-fails \
+	    violation-waves
 
 signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
     spare-reach-fails shift-exception shift-exception-fails
