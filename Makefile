@@ -212,8 +212,7 @@ signoff-estimates:
 	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
 
 delayed-all:
-	$(MAKE) --no-print-directory -j$(DELAYED_JOBS) delayed-sim delayed-sim-fails scan-delay scan-delay-fails \
-	    violation-waves
+	$(MAKE) --no-print-directory -j$(DELAYED_JOBS) delayed-sim delayed-sim-fails scan-delay scan-delay-fails
 
 signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
     spare-reach-fails shift-exception shift-exception-fails

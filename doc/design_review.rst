@@ -139,6 +139,14 @@ grade. Bench runs are named by their ``+test`` plusarg.
        address, and descrambled by the writer. A payload equal to the
        scrambling sequence of its block XOR 0xB5 still records the
        alternating pattern, and nothing in the chip guards against it.
+       Random payloads reach it too: where two scrambled bytes come out as
+       0xB5 after a matching code word, the alternating run is longer than
+       the survivor memory, and the detector misdecodes a noise-free track
+       (about one bit in 7 million on random 64-block tracks at a depth of
+       32, none at 40). The bench run ``bist`` at 6.061 ns meets one in the
+       simulator of the delayed runs, whose random stimulus differs from
+       sign-off's. Open: a deeper survivor memory or the output taken from
+       the best state changes the detector of the specification.
      - bench run ``scramble``: repeated 0xB5 and 0x4A payloads with noise
    * - R4
      - A channel enabled while the self-test owns the memories writes into

@@ -179,9 +179,12 @@ no power-on reset, so its registers and outputs are undefined until
 3. Release ``rst_n`` while ``spi_cs_n`` is high, and keep ``spi_cs_n`` high for
    1 us after the release. The first SPI frame after that is taken whole.
 
-``rst_n`` is asserted asynchronously. While it is low, ``fmt_valid``,
+``rst_n`` is asserted asynchronously and must stay low for at least 16 ns.
+Within 16 ns of its fall, and for as long as it stays low, ``fmt_valid``,
 ``fmt_block_start``, ``servo_frame``, ``servo_data``, ``spi_miso``, ``irq``,
-``bist_done`` and ``bist_fail`` are low. ``fmt_clk`` and ``servo_clk`` run
+``bist_done`` and ``bist_fail`` are low. The bound is the timer's 12.8 ns at
+the slow corner into 10 pF plus 25%, and the delayed simulations check it at
+every fall of ``rst_n``. ``fmt_clk`` and ``servo_clk`` run
 while ``rst_n`` is high. The first sample taken after the release is the one on
 the third rising edge of ``afe_clk``, or the fourth where the synchronizer
 resolves late.

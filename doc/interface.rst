@@ -575,7 +575,7 @@ Resets
    * - ``rst_n`` low
      - everything: registers, both channels, FIFOs, buffers' ownership and
        block marks, streamer, servo frame, SPI request state, self-test
-     - memory contents
+     - memory contents, except a word being written as ``rst_n`` falls
    * - ``spi_cs_n`` high
      - the SPI bit count and shift register
      - the last request, the registers and everything else
@@ -588,9 +588,16 @@ Resets
 ``rst_n`` is asserted asynchronously and released synchronously inside each
 clock domain. The two sides of a FIFO are released in either order, and
 samples written before the core side is released are still delivered.
-Outputs go to their reset values at once: ``fmt_valid``,
-``fmt_block_start``, ``servo_frame``, ``servo_data``, ``spi_miso``, ``irq``,
-``bist_done`` and ``bist_fail`` are low. After ``rst_n`` rises the chip
+Outputs go to their reset values within 16 ns of the fall of ``rst_n``:
+``fmt_valid``, ``fmt_block_start``, ``servo_frame``, ``servo_data``,
+``spi_miso``, ``irq``, ``bist_done`` and ``bist_fail`` are low. The figure is
+the timer's largest delay on the routed layout, 12.8 ns to ``fmt_valid`` at
+the slow corner into 10 pF with the 5% on-chip derate, plus 25%. Every
+register's reset pin is reached within 8.4 ns. ``rst_n`` must stay low for at
+least 16 ns. The assertion reaches the registers that drive the memory
+macros at different times, so a word written in the cycle in which
+``rst_n`` falls can be lost. No half, mark or self-test result survives a
+reset, so no function reads it afterwards. After ``rst_n`` rises the chip
 takes no SPI frame for 1 us, so the host must keep ``spi_cs_n`` high for
 that time. The first frame after that is taken whole. The byte bus and the
 servo link send nothing until a track is finished or a window ends. The

@@ -70,14 +70,25 @@ and 1,170, and release 1.0 had 1,170 in chain 1.
 Shift runs at 25 MHz. The tester drives every input a quarter of the period
 after the rising edge of ``core_clk`` at its pin and holds it 1.5 ns, and
 strobes every output a quarter of the period before the next rising edge.
-Capture runs at the grade's core clock with every input held and every
-output masked: 165 MHz (6.0605 ns) for the 165 MHz grade and 137.5 MHz
-(7.2725 ns) for the 137.5 MHz grade. Timing is signed off for capture at
-each of these rates.
-A pattern takes 1,175 tester cycles: 1,174 shift cycles for the longest
-chain, during which the previous pattern's response is unloaded, and one
-capture cycle. At 25 MHz that is 47.00 us a pattern, and a test set of N
-patterns takes (N + 1) x 1,174 shift cycles plus N capture cycles.
+``scan_en`` changes in a tester cycle of its own. After the last shift
+edge the tester holds ``core_clk`` low for one cycle and lowers ``scan_en``
+within it, then gives one capture pulse, high for half the grade's core
+period (3.03 ns at 165 MHz, 3.64 ns at 137.5 MHz), with every input held
+and every output masked, and raises ``scan_en`` a quarter period after the
+capture edge. On the routed layout at the slow corner ``scan_en`` reaches
+the scan flops and clock gates 1.0 to 6.5 ns after its pin, and
+``core_clk`` reaches the flops 2.0 to 3.3 ns after its pin, so ``scan_en``
+must change at least 2.5 ns after the last shift edge and at least 5 ns
+before the capture edge. A capture one core period after the last shift
+edge cannot meet both, and the delayed scan simulation shows it failing at
+the slow corner. The pattern therefore checks the logic, not its timing at
+the core clock, which sign-off times in capture mode at 6.0605 ns and
+7.2725 ns.
+A pattern takes 1,176 tester cycles: 1,174 shift cycles for the longest
+chain, during which the previous pattern's response is unloaded, the cycle
+in which ``scan_en`` falls, and the capture cycle. At 25 MHz that is
+47.04 us a pattern, and a test set of N patterns takes (N + 1) x 1,174 shift
+cycles plus 2N cycles for the capture.
 Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
 inputs that carry no scan data may be held at any level.
 

@@ -1,6 +1,42 @@
 Release notes
 =============
 
+Release 3.2
+-----------
+
+Release 3.2 is the layout of release 3.1 with simulations of the routed
+netlist with delays and a bound on the reset of the outputs. The RTL,
+constraints, floorplan and layout are unchanged, and so is the GDS.
+
+Each of the twelve bench runs goes on the routed netlist with the cell and
+wire delays of the slow corner at both grades' periods and of the fast
+corner at 165 MHz, beside the same run without delays. The netlist and SDF
+of each corner come from a timer session of that corner alone, with
+sign-off's extracted wiring. The scan flop models check the data input that
+the scan multiplexer selects. The kit's models check both inputs, and the
+52 unexplained warnings of the glitch estimate's run were all scan inputs
+driven by a neighbour on the chain from another clock, with scan enable low.
+Every timing-check violation is now either the first stage of a listed
+synchronizer or a check while ``rst_n`` is low, and the judging script fails
+on any other. The scan shift simulation runs through every chain with
+delays at both corners.
+
+The interface and integration chapters state that every output is at its
+reset value within 16 ns of the fall of ``rst_n`` (the timer's 12.8 ns at
+the slow corner into 10 pF, plus 25%), that ``rst_n`` must stay low for at
+least 16 ns, and that a word written to a memory in the cycle of the fall
+can be lost. The production test note now lowers ``scan_en`` in a tester
+cycle of its own, since a capture one core period after the last shift
+fails at the slow corner, so a pattern takes 1,176 tester cycles.
+
+The simulations found three things that stay open. The locked bench times
+``irq`` and ``servo_frame`` at their pins against clock edges in the
+``irq_polarity`` and ``pilot_frame`` runs, and strobes the servo link in
+test mode at the core period, which the output pads do not pass at the slow
+corner. The Viterbi detector misdecodes an alternating run longer than its
+survivor memory, which random payloads reach about once in 7 million bits
+(design review R3). The run record is "Release 3.2".
+
 Release 3.1
 -----------
 
@@ -160,6 +196,8 @@ period, and at 3.0 because no configuration includes the limits of the
 
 .. code-block:: sh
 
+   git checkout 851cf02 && make signoff        # release 3.1
+   git checkout 851cf02 && make handoff        # views of release 3.1
    git checkout 078828e && make signoff        # release 3.0 (and make workload-137)
    git checkout 078828e && make handoff        # views of release 3.0
    git checkout 79ff938 && make signoff        # release 2.1: its base and the ECO chip

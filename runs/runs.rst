@@ -361,3 +361,21 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.9% (utilization check)
      - release_3.1
+   * - 3.2, delayed simulations, slow (both grades) and fast
+     - gate level with delays
+     - 0 violations outside the classes
+     -
+     -
+     -
+     -
+     -
+     - release_3.2
+   * - 3.2, scan shift and capture with delays
+     - gate level with delays
+     - 9,392 bits equal, slow and fast
+     -
+     -
+     -
+     -
+     -
+     - release_3.2

@@ -11,15 +11,17 @@ each head sends the tracking error to the drum servo over a three-wire link.
 The chip holds about 26,200 logic cells and ten SRAM macros in a ring of 58
 pads, and is configured over an SPI register port.
 
-Release 3.1 is the layout of release 3.0, unchanged, signed off at both
-grades of the part: 165 MHz as `weaverbird` and 137.5 MHz, the core clock of
-the requirements and of releases 1.0 to 2.1, as `weaverbird-137`. The two
-configurations judge the one build and differ only in the locked limits, the
-core period of the constraints and the bench period. Release 3.0 has the
-function of release 2.1 with the programmable interrupt polarity (CONTROL
-bit 4, IRQ_LOW) in the sources, the pins, pad ring, outline, memories and
-modes of the earlier releases, and the spare cell groups of release 2.1, each
-tied input with a tie cell of its own.
+Release 3.2 is the layout of release 3.1, unchanged, with simulations of
+the routed netlist with the delays of the slow and fast corners and a bound
+on the time from `rst_n` to the outputs' reset values. Release 3.1 signed
+off that layout at both grades of the part: 165 MHz as `weaverbird` and
+137.5 MHz, the core clock of the requirements and of releases 1.0 to 2.1,
+as `weaverbird-137`. The two configurations judge the one build and differ
+only in the locked limits, the core period of the constraints and the bench
+period. Release 3.0 has the function of release 2.1 with the programmable
+interrupt polarity (CONTROL bit 4, IRQ_LOW) in the sources, the pins, pad
+ring, outline, memories and modes of the earlier releases, and the spare
+cell groups of release 2.1, each tied input with a tie cell of its own.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
@@ -29,7 +31,9 @@ OPEN for both configurations, with the record check passing and one open
 check each: the routing check counts the bond pads of the 42 signal pads as nets
 above Metal5, which is a fault of the check. Every other check passes, DRC,
 LVS, mutants and timing in all four modes at all three corners at both
-grades among them. `signoff/pending` lists the open item.
+grades among them. `signoff/pending` lists the open item and the project's
+own open rows: the Viterbi detector's survivor depth and the capture one
+core period after the last shift.
 
 ## Targets
 
@@ -37,7 +41,9 @@ Figures come from the release run of commit `851cf02` (recorded in
 `runs/release_3.1.rst`; `runs/signoff.csv` holds the same figures from the
 recording run of `849ef84`), from the bench runs named by their `+test`
 plusarg, and from the records in
-`runs/`. Timing rests on the kit's Liberty views of the SRAM macros, and the
+`runs/`. The rows of the delayed simulations, the reset bound and the scan
+shift with delays come from the development runs recorded in
+`runs/release_3.2.rst`, judged by the scripts of the release commit. Timing rests on the kit's Liberty views of the SRAM macros, and the
 metal fill, which lies in the GDS alone, is not in the extracted parasitics.
 
 | Target | Required | 165 MHz | 137.5 MHz | Source | State |
@@ -59,6 +65,9 @@ metal fill, which lies in the GDS alone, is not in the extracted parasitics.
 | Die | square, set by the pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows | the same | sign-off goals | met |
 | Spare reach | every logic cell within 150 um of a group, around the strips | 142.0 um at most | the same | `make spare-reach` | met |
 | Scan chains | four, lengths within 5% | 1,174 flops each, shifted through | the same | `make scan-shift` | met |
+| Delayed simulations | every timing-check violation explained; outputs as without delays | 12 runs at slow and at fast: 0 violations outside the classes (synchronizer first stage, check while `rst_n` is low); 9 runs at each corner pass; `test_mode` (with `irq_polarity`) and `pilot_frame` are bench findings, `bist` the detector finding (below) | 12 runs at slow: 0 violations outside the classes; 10 pass, `test_mode` and `pilot_frame` bench findings | `make delayed-sim`, record "Release 3.2" | met, with the bench findings open |
+| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; timer 12.82 ns (`fmt_valid`, slow, 10 pF); 11.95 to 12.16 ns simulated at slow | the same | `make reset-bound`, checked by every delayed run | met |
+| Scan shift and capture with delays | every chain, the same bits as without delays | 9,392 bits equal at slow and fast, 0 violations | 9,392 bits equal at slow | `make scan-delay` | met |
 | Reset state | no control output unknown | none on RTL or placed netlist | the same | `make four-state` | met |
 | Static IR drop | at most 3% per rail | 0.13% | 0.12% | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the bond-pad pins are on TopMetal2 | the same | sign-off routing | open (tool) |
@@ -85,21 +94,45 @@ simulation through every chain, 78 register clock gates, the clock trees
 with one SRAM delay chain a wrapper and one for the byte bus registers, the
 spare cell groups with their reach, routing with two repair stages on the
 extracted wiring, the sealed and filled GDS, the fill estimate on each mode's
-worst path at both grades, the glitch estimate, the hand-off views with the constraints of each
-grade, the integration and production test notes, and the power record
+worst path at both grades, the glitch estimate, the delayed simulations at the slow and fast corners
+with every timing-check violation classed, the reset bound, the scan shift
+with delays, the hand-off views with the constraints of each grade, the integration and production test notes, and the power record
 (`runs/power.rst`).
 
 Open: the routing check's count of the bond pads, at both grades (a fault of
 the check, with the floorplan check standing in). Fill is not in sign-off's
 parasitics; its estimate is the flow's. Glitch power is not in sign-off's
 power, whose activity comes from a simulation without cell delays; the
-project's estimate adds 4.01 mW at 165 MHz, and the timing-check warnings of
-its delayed simulation at a few core flops are not yet explained. The two
+project's estimate adds 4.01 mW at 165 MHz. The two
 survivors of the mutants draw (a track read enable stuck at 1, and the
 self-test clock enable without reset) change no pin of the chip; unit
 benches catch both (`make units-fails`), but sign-off counts only the chip
 testbench, so they stay listed in `runs/mutants.rst`. 18 of 15,504 points of
 the RTL comparison rest on random cycles.
+
+The delayed simulations left these open (record "Release 3.2"):
+
+- The Viterbi detector emits the survivor of state 0 32 samples back, and
+  an alternating run longer than that decodes wrong with no code violation.
+  Random payloads reach one about once in 7 million bits after scrambling.
+  The bench run `bist` at 165 MHz meets one in the simulator of the delayed
+  runs, on the RTL and the netlist, with and without delays, since that
+  simulator draws other random payloads than sign-off's (design review R3,
+  pending row `viterbi_depth`).
+- The locked bench times `irq` and `servo_frame` at their pins against the
+  clock edges in the runs `irq_polarity` and `pilot_frame`, which holds only
+  without delays, and those runs then follow other paths. Their timing-check
+  violations are explained, and their outputs are not compared.
+- The bench run `test_mode` strobes the servo link in test mode at the core
+  period, whose half period (3.03 ns) is shorter than the output pads' delay
+  into 10 pF at the slow corner (4.1 ns), so no servo clock edge leaves the
+  chip. The same run at the tester's 40 ns passes at both corners.
+- A scan capture one core period after the last shift edge fails at the
+  slow corner (`make scan-delay-launch`, pending row `scan_capture_launch`),
+  so the production test lowers `scan_en` in a cycle of its own and checks
+  the logic, not its timing at the core clock.
+- The simulator models no metastability, crosstalk, variation or IR drop,
+  and the macros only at their pins.
 
 Earlier releases are described in `doc/release_notes.rst`, with the commands
 that rebuild them. Release 3.0 builds from `078828e`.
@@ -126,8 +159,16 @@ that rebuild them. Release 3.0 builds from `078828e`.
                      # and the SDC of each grade
     make power-groups  # the power check's figures by unit and cell class
     make glitch-power  # glitch estimate: one pilot window with and without delays
+    make delayed-sim   # every bench run on the routed netlist at slow (both grades) and
+                       # fast, each against its run without delays, violations classed
+    make scan-delay    # scan shift and capture through every chain with delays
+    make violation-waves  # the glitch estimate's run with the kit's and the project's
+                          # cell models, and waveforms of its violations
 
-`make ci` is the test command, and `.ci/run` calls it. It runs lock and
+`make signoff` runs the delayed simulations and the delayed scan
+simulation after the two sign-off runs, whose extracted wiring they read,
+beside the estimates, at 11 simulations side by side; CI does not run them,
+since they take about 40 minutes on 11 cores. `make ci` is the test command, and `.ci/run` calls it. It runs lock and
 design of both configurations and the bench of the 165 MHz grade. With the
 bench of the 137.5 MHz grade as well, CI took 1,588 s at `270fb2b`, over its
 20-minute aim, because each configuration builds its own bench, so only
