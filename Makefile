@@ -208,8 +208,9 @@ signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(GRADES))
 	$(MAKE) --no-print-directory -j2 signoff-estimates delayed-all
 
+# fill-timing-fails reads what fill-timing writes, so these go in order
 signoff-estimates:
-	$(MAKE) --no-print-directory slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
+	$(MAKE) --no-print-directory -j1 slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
 
 delayed-all:
 	$(MAKE) --no-print-directory -j$(DELAYED_JOBS) delayed-sim delayed-sim-fails scan-delay scan-delay-fails
