@@ -202,18 +202,16 @@ SIGNOFF_SIDE_BY_SIDE := $(if $(findstring --record,$(SIGNOFF_FLAGS)),1,2)
 
 .PHONY: signoff signoff-inputs $(addprefix signoff-,$(GRADES)) slack-table power-groups
 # The delayed simulations read sign-off's extracted wiring, so they follow
-# the two runs, beside the estimates.
-.PHONY: signoff-estimates delayed-all
+# the two runs, beside the estimates. They all go in one make, since two
+# makes side by side race on the flow's stamps.
+.PHONY: signoff-after
 signoff: signoff-inputs
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SIDE_BY_SIDE) $(addprefix signoff-,$(GRADES))
-	$(MAKE) --no-print-directory -j2 signoff-estimates delayed-all
+	$(MAKE) --no-print-directory signoff-after
 
-# fill-timing-fails reads what fill-timing writes, so these go in order
-signoff-estimates:
-	$(MAKE) --no-print-directory -j1 slack-table fill-timing fill-timing-fails glitch-power glitch-power-fails
-
-delayed-all:
-	$(MAKE) --no-print-directory -j$(DELAYED_JOBS) delayed-sim delayed-sim-fails scan-delay scan-delay-fails
+signoff-after:
+	$(MAKE) --no-print-directory --output-sync=target -j$(DELAYED_JOBS) slack-table fill-timing fill-timing-fails \
+	    glitch-power glitch-power-fails delayed-sim delayed-sim-fails scan-delay scan-delay-fails
 
 signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
     spare-reach-fails shift-exception shift-exception-fails

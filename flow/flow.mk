@@ -146,9 +146,9 @@ fill-timing: $(FLOW_BUILD)/final/weaverbird.gds flow/fill_timing.tcl flow/fill_b
 
 # the table must fail where sign-off's slack of one mode is below the loss
 fill-timing-fails: out = $(FLOW_BUILD)/fill/weaverbird
-fill-timing-fails: $(FLOW_BUILD)/fill/weaverbird/ends.txt
-	awk '$$1 == "func" { $$3 = "0.001" } { print }' $< > $(out)/ends_low.txt
-	! cmp -s $< $(out)/ends_low.txt
+fill-timing-fails: fill-timing
+	awk '$$1 == "func" { $$3 = "0.001" } { print }' $(out)/ends.txt > $(out)/ends_low.txt
+	! cmp -s $(out)/ends.txt $(out)/ends_low.txt
 	! python3 flow/fill_table.py table $(out)/ends_low.txt $(subst $$out,$(out),$(FILL_LOGS)) > $(out)/low.log 2>&1
 	grep "^FAIL: mode func keeps" $(out)/low.log
 

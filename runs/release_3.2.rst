@@ -5,9 +5,26 @@ Release 3.2 is the layout of release 3.1 with simulations of the routed
 netlist with cell and wire delays, every timing-check violation of them
 classed by its cause, and a bound on the time from the fall of ``rst_n`` to
 every output at its reset value. No RTL, constraint or layout change was
-made, so the GDS is that of release 3.1. The figures below come from the
-development runs on the release 3.1 layout, judged by the scripts of the
-release commit.
+made, so the GDS is that of release 3.1.
+
+Release run
+-----------
+
+Release 3.2 is commit ``e567196``, tagged ``v3.2``. The release run was a
+plain ``make signoff`` from a clean clone of that commit beside the locked
+files, with an empty build folder. It built the chip, ran the project's
+own checks and their planted faults, the two sign-off runs side by side,
+and then the estimates beside the delayed simulations, in RUN_MINUTES
+minutes::
+
+RUN_LINES
+
+The GDS equals that of releases 3.0 and 3.1 byte for byte, and the slack,
+power, fill and glitch tables equal release 3.1's. The delayed simulation
+tables, the violation table and the reset delays below equal those of the
+development runs on the same layout and of the first release run, line for
+line. ``runs/delayed_violations.tsv`` is the violation table of the release
+run, written by ``flow/delayed_table.py``.
 
 Simulations
 -----------
@@ -154,9 +171,9 @@ slow corner and 3.19 ns at the fast corner.
 Violations by class
 -------------------
 
-Counts over the twelve runs of each column. ``build/delayed/table/violations.tsv``
-lists every one by instance, check, the clocks of its data and of its pin,
-count, run, corner and grade.
+Counts over the twelve runs of each column. ``runs/delayed_violations.tsv``
+lists every one by run, instance, check, the clocks of its data and of its
+pin, count and class; the run names the corner and grade.
 
 .. list-table::
    :header-rows: 1
@@ -402,6 +419,15 @@ their pins only. One seed a run, as in sign-off's bench.
 
 On the way
 ----------
+
+- The first release run, of commit ``915f92f``, ended SIGNOFF OPEN at both
+  grades with the record check passing (19 of 19), and its delayed
+  simulations and scan simulations passed as above. ``make signoff`` then
+  stopped in the estimates: run under the two jobs of the step that put
+  them beside the delayed simulations, ``fill-timing-fails`` looked for the
+  table that ``fill-timing`` had not yet written. ``e567196`` runs the
+  estimates one after the other again, and the same estimates on that
+  run's build then passed.
 
 - The first judging compared every strobe by its edge; crossings resolving
   a cycle apart shifted the byte bus by one edge and the servo counts, so

@@ -379,3 +379,12 @@ over the core. Records of the runs are in the files named in the last column.
      -
      -
      - release_3.2
+   * - release 3.2, whole run, both grades, with the delayed simulations
+     - sign-off
+     - +0.227 and +1.545
+     - 0.00
+     - +0.127 (fast)
+     -
+     - 0
+     - 52.9% (utilization check)
+     - release_3.2

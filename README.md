@@ -25,8 +25,8 @@ cell groups of release 2.1, each tied input with a tie cell of its own.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The release run of commit `851cf02`
-(tagged `v3.1`), a plain `make signoff` from a clean checkout, ends SIGNOFF
+The design is **not signed off**. The release run of commit `e567196`
+(tagged `v3.2`), a plain `make signoff` from a clean checkout, ends SIGNOFF
 OPEN for both configurations, with the record check passing and one open
 check each: the routing check counts the bond pads of the 42 signal pads as nets
 above Metal5, which is a fault of the check. Every other check passes, DRC,
@@ -37,13 +37,11 @@ core period after the last shift.
 
 ## Targets
 
-Figures come from the release run of commit `851cf02` (recorded in
-`runs/release_3.1.rst`; `runs/signoff.csv` holds the same figures from the
-recording run of `849ef84`), from the bench runs named by their `+test`
-plusarg, and from the records in
-`runs/`. The rows of the delayed simulations, the reset bound and the scan
-shift with delays come from the development runs recorded in
-`runs/release_3.2.rst`, judged by the scripts of the release commit. Timing rests on the kit's Liberty views of the SRAM macros, and the
+Figures come from the release run of commit `e567196` (recorded in
+`runs/release_3.2.rst`; its sign-off figures equal those of the release 3.1
+run, and `runs/signoff.csv` holds them from the recording run of `849ef84`),
+from the bench runs named by their `+test` plusarg, and from the records in
+`runs/`. Timing rests on the kit's Liberty views of the SRAM macros, and the
 metal fill, which lies in the GDS alone, is not in the extracted parasitics.
 
 | Target | Required | 165 MHz | 137.5 MHz | Source | State |
