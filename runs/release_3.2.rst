@@ -13,18 +13,38 @@ Release run
 Release 3.2 is commit ``e567196``, tagged ``v3.2``. The release run was a
 plain ``make signoff`` from a clean clone of that commit beside the locked
 files, with an empty build folder. It built the chip, ran the project's
-own checks and their planted faults, the two sign-off runs side by side,
-and then the estimates beside the delayed simulations, in RUN_MINUTES
-minutes::
+own checks and their planted faults and the two sign-off runs side by side,
+which ended 90 minutes after the start::
 
-RUN_LINES
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  drc          3 of 3 items passed, 4447 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4167 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird-137 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
 
-The GDS equals that of releases 3.0 and 3.1 byte for byte, and the slack,
-power, fill and glitch tables equal release 3.1's. The delayed simulation
-tables, the violation table and the reset delays below equal those of the
-development runs on the same layout and of the first release run, line for
-line. ``runs/delayed_violations.tsv`` is the violation table of the release
-run, written by ``flow/delayed_table.py``.
+The delayed simulations, their planted faults and the scan simulations
+then passed, with the tables below. The estimates beside them stopped:
+their make and that of the delayed simulations, side by side, both
+rewrote the stamp of the scan stage (``build/scan/inputs.sha256``), and
+one found its new copy gone. So ``make signoff`` of the release commit
+ended in an error after every check had run but the fill and glitch
+estimates. ``19fbbd0`` runs the estimates and the delayed simulations in
+one make (``make signoff-after``), which then ran on the release run's
+build and passed, with the fill table (+0.113, +0.113, +0.117 and +1.452 ns at
+165 MHz; +1.329 three times and +1.452 at 137.5 MHz) and the glitch table
+(4.01 mW, 35.12 mW with sign-off's core power) of release 3.1. A whole
+``make signoff`` of ``19fbbd0`` has
+not been run.
+
+The GDS equals that of releases 3.0 and 3.1 byte for byte, and the slack
+table equals release 3.1's. The delayed simulation tables, the violation
+table and the reset delays below equal those of the development runs on the
+same layout and of the first release run, line for line.
+``runs/delayed_violations.tsv`` is the violation table of the release run,
+written by ``flow/delayed_table.py``.
 
 Simulations
 -----------
@@ -425,9 +445,10 @@ On the way
   simulations and scan simulations passed as above. ``make signoff`` then
   stopped in the estimates: run under the two jobs of the step that put
   them beside the delayed simulations, ``fill-timing-fails`` looked for the
-  table that ``fill-timing`` had not yet written. ``e567196`` runs the
-  estimates one after the other again, and the same estimates on that
-  run's build then passed.
+  table that ``fill-timing`` had not yet written. ``e567196`` ran the
+  estimates one after the other again, and they passed alone on that
+  run's build (fill and glitch tables equal to release 3.1's), but its own
+  release run then met the stamp race above.
 
 - The first judging compared every strobe by its edge; crossings resolving
   a cycle apart shifted the byte bus by one edge and the servo counts, so

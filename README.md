@@ -33,7 +33,11 @@ above Metal5, which is a fault of the check. Every other check passes, DRC,
 LVS, mutants and timing in all four modes at all three corners at both
 grades among them. `signoff/pending` lists the open item and the project's
 own open rows: the Viterbi detector's survivor depth and the capture one
-core period after the last shift.
+core period after the last shift. That run's delayed simulations passed, but its
+`make signoff` stopped in the fill and glitch estimates on a race between
+two makes side by side; `19fbbd0` runs them in one make, and they passed
+on the release run's build (`make signoff-after`). A whole `make signoff`
+of `19fbbd0` has not been run.
 
 ## Targets
 
