@@ -21,13 +21,13 @@ def track_rows(count, rng, payload=None):
 
 def detector_errors(bits, channel, coefficients, delay, noise, rng, depths=(DEPTH,), settle=200):
     levels = np.stack([equalize(coefficients, receive(channel, row, rng, noise=noise)) for row in bits])
-    state_zero, unmerged = detect_batch(levels)
+    best, unmerged = detect_batch(levels)
     length = bits.shape[1]
     errors = {}
     open_paths = {}
     for depth in depths:
         shift = np.uint64(depth - 1)
-        decided = ((state_zero >> shift) & np.uint64(1)).astype(np.uint8)
+        decided = ((best >> shift) & np.uint64(1)).astype(np.uint8)
         lag = depth - 1 + delay
         errors[depth] = int(np.count_nonzero(decided[:, settle:] != bits[:, settle - lag: length - lag]))
         open_paths[depth] = int(np.count_nonzero((unmerged[:, settle:] >> shift) & np.uint64(1)))

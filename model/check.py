@@ -166,7 +166,8 @@ def bench_coefficients():
 # detector
 
 def traceback_detector(levels, depth=viterbi.DEPTH):
-    # squared-error metrics and traceback, as a second form of the detector
+    # squared-error metrics and traceback from the state of least metric (the
+    # lowest on a tie), as a second form of the detector
     metrics = [0] * 8
     decisions = []
     outputs = []
@@ -186,7 +187,7 @@ def traceback_detector(levels, depth=viterbi.DEPTH):
             new_metrics.append(costs[oldest])
         metrics = new_metrics
         decisions.append(choice)
-        state = 0
+        state = metrics.index(min(metrics))
         bits = []
         for step in range(min(depth, len(decisions))):
             bits.append(state >> 2)
@@ -212,8 +213,8 @@ def detector_batch_agrees():
     rng = np.random.default_rng(9)
     levels = np.clip(16 * ideal_levels(rng.integers(0, 2, 2000)) + np.round(rng.normal(0, 12, 2000)), -128, 127).astype(np.int64)
     rows = levels.reshape(4, 500)
-    state_zero, _ = viterbi.detect_batch(rows)
-    for row, words in zip(rows, state_zero):
+    best, _ = viterbi.detect_batch(rows)
+    for row, words in zip(rows, best):
         batch = [int(word >> np.uint64(31)) & 1 for word in words]
         expect(batch == list(viterbi.detect(row)), "batch and sample detector differ")
 
@@ -224,6 +225,18 @@ def detector_noise_free():
     bits = rng.integers(0, 2, 3000)
     output = viterbi.detect(16 * ideal_levels(bits))
     expect(np.array_equal(output[200:], bits[200 - 31: 3000 - 31]), "ideal levels not detected")
+
+
+@check
+def detector_alternating_runs():
+    # the levels of an alternating run are zero on the recorded path and on its
+    # inverse
+    rng = np.random.default_rng(12)
+    for length in list(range(30, 35)) + list(range(40, 91, 5)):
+        alternating = (np.arange(length) + rng.integers(0, 2)) % 2
+        bits = np.concatenate([rng.integers(0, 2, 150), alternating, rng.integers(0, 2, 150)])
+        output = viterbi.detect(16 * ideal_levels(bits))
+        expect(np.array_equal(output[100:], bits[100 - 31: len(bits) - 31]), f"alternating run of {length} bits")
 
 
 # pilot

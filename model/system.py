@@ -128,7 +128,13 @@ class ReadChannel:
             self.framer.clear()
             self.writer.clear()
         elif was_running and not self.running:
+            # a stop clears the stages in the first cycle after running falls, so
+            # samples, gates and markers held in them never act after the enable
             self.writer.stop()
+            self.equalizer.clear()
+            self.pipeline.clear()
+            self.detector.clear()
+            self.framer.clear()
 
     def step(self, index, sample, gate, marker):
         result = self.pilot.step(sample, gate, marker, self.running)

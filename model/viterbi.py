@@ -17,6 +17,11 @@ NEW_BIT = [state >> 2 for state in range(STATES)]
 LEVELS = [(level(first, NEW_BIT[state]), level(second, NEW_BIT[state])) for state, (first, second) in enumerate(PREDECESSORS)]
 
 
+def best_state(metrics):
+    # the state with the least path metric, the lowest one on a tie
+    return min(range(STATES), key=lambda state: metrics[state])
+
+
 class Viterbi:
     def __init__(self, depth=DEPTH, metrics=None, survivor_fill=0):
         self.depth = depth
@@ -31,7 +36,9 @@ class Viterbi:
         self.tags = deque([(0, 0)] * (self.depth - 1))
 
     def step(self, sample, gate=0, marker=0):
-        # returns the bit, gate and marker of the sample depth - 1 back
+        # returns the bit, gate and marker of the sample depth - 1 back, the
+        # bit from the survivor of the state with the least path metric after
+        # the step, the lowest state on a tie
         sample = int(sample)
         metrics = self.metrics
         survivors = self.survivors
@@ -53,7 +60,7 @@ class Viterbi:
         self.survivors = new_survivors
         self.tags.append((gate, marker))
         out_gate, out_marker = self.tags.popleft()
-        return (new_survivors[0] >> (self.depth - 1)) & 1, out_gate, out_marker
+        return (new_survivors[best_state(new_metrics)] >> (self.depth - 1)) & 1, out_gate, out_marker
 
 
 def detect(samples, **options):
@@ -62,7 +69,11 @@ def detect(samples, **options):
 
 
 def detect_batch(samples):
-    # shifting the metrics by their minimum keeps every comparison exact
+    # For each sample, the survivor of the state with the least path metric
+    # (the lowest one on a tie), whose bit d - 1 is the output of a detector
+    # with d-bit survivors, and the bits in which the survivors of the eight
+    # states do not all agree. Shifting the metrics by their minimum keeps
+    # every comparison exact.
     samples = np.asarray(samples, dtype=np.int64)
     rows, length = samples.shape
     first = np.array([pair[0] for pair in PREDECESSORS])
@@ -72,9 +83,10 @@ def detect_batch(samples):
     new_bit = np.array(NEW_BIT, dtype=np.uint64)
     metrics = np.zeros((rows, STATES), dtype=np.int64)
     survivors = np.zeros((rows, STATES), dtype=np.uint64)
-    state_zero = np.zeros((rows, length), dtype=np.uint64)
+    best = np.zeros((rows, length), dtype=np.uint64)
     unmerged = np.zeros((rows, length), dtype=np.uint64)
     one = np.uint64(1)
+    every_row = np.arange(rows)
     for index in range(length):
         y = samples[:, index: index + 1]
         cost_first = metrics[:, first] + 8 * level_first * level_first - level_first * y
@@ -84,6 +96,7 @@ def detect_batch(samples):
         metrics -= metrics.min(axis=1, keepdims=True)
         survivors = np.where(take_second, survivors[:, second], survivors[:, first])
         survivors = (survivors << one) | new_bit
-        state_zero[:, index] = survivors[:, 0]
+        # argmin takes the first of equal minima, the lowest state
+        best[:, index] = survivors[every_row, np.argmin(metrics, axis=1)]
         unmerged[:, index] = np.bitwise_or.reduce(survivors ^ survivors[:, :1], axis=1)
-    return state_zero, unmerged
+    return best, unmerged

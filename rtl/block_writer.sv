@@ -29,8 +29,8 @@ module block_writer (
     output logic [7:0]  block_aux
 );
 
-    // the gated units get six more edges after running falls, to clear every
-    // valid flag in the channel pipeline before the gate closes
+    // the gated units get six more edges after running falls, the first of
+    // which clears them
     localparam logic [2:0] DRAIN_CYCLES = 3'd6;
 
     function automatic logic [7:0] scramble_advance(input logic [7:0] state);
@@ -56,7 +56,7 @@ module block_writer (
             drain <= 3'd0;
         end else begin
             running <= running_next;
-            pipeline_clear <= soft_reset;
+            pipeline_clear <= soft_reset | (running & ~running_next);
             writer_release <= running & ~running_next;
             if (running) begin
                 drain <= DRAIN_CYCLES;

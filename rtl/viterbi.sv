@@ -124,9 +124,8 @@ module viterbi (
         end
     end
 
-    // Survivors hold bits 31 to 3 only, because the three newest bits of a
-    // path are those of its state, and leave out the oldest bits that can no
-    // longer reach state 0. The first three decisions after a clear belong to
+    // The three newest bits of a path are those of its state, so survivors
+    // hold bits 31 to 3. The first three decisions after a clear belong to
     // bits before the first sample and are stored as 0, as if every survivor
     // had started from zero.
     logic [1:0] start_count;
@@ -146,6 +145,7 @@ module viterbi (
 
     // add, compare, select
     logic [METRIC_BITS-1:0] path_metric [STATES];
+    logic [STATES-1:0]      oldest_bit;
     logic                   path_clk;
 
     clock_gate u_path_clock_gate (
@@ -163,7 +163,6 @@ module viterbi (
         localparam int ONE_PREDECESSOR = ZERO_PREDECESSOR + 1;
         localparam int U_ZERO = B0 + B1 - B2;
         localparam int U_ONE = U_ZERO - 1;
-        localparam int OLDEST = state == 0 ? DEPTH - 1 : state == 1 ? DEPTH - 2 : state < 4 ? DEPTH - 3 : DEPTH - 4;
 
         logic signed [9:0]      metric_zero;
         logic signed [9:0]      metric_one;
@@ -171,7 +170,7 @@ module viterbi (
         logic [METRIC_BITS-1:0] candidate_one;
         logic [METRIC_BITS-1:0] difference;
         logic                   decision;
-        logic [OLDEST:3]        survivor;
+        logic [DEPTH-1:3]       survivor;
 
         always_comb begin
             case (U_ZERO)
@@ -212,25 +211,79 @@ module viterbi (
             end else if (clear) begin
                 survivor <= '0;
             end else begin
-                survivor <= decision ? {g_state[ONE_PREDECESSOR].survivor[OLDEST-1:3], started}
-                                     : {g_state[ZERO_PREDECESSOR].survivor[OLDEST-1:3], 1'b0};
+                survivor <= decision ? {g_state[ONE_PREDECESSOR].survivor[DEPTH-2:3], started}
+                                     : {g_state[ZERO_PREDECESSOR].survivor[DEPTH-2:3], 1'b0};
             end
+        end
+
+        assign oldest_bit[state] = survivor[DEPTH-1];
+    end
+
+    // The output is the oldest bit of the state with the least path metric,
+    // chosen in the cycle after the decisions. State 0 alone can follow the
+    // inverse of a long alternating run, whose samples are all zero.
+    logic                   decided_valid;
+    logic                   decided_gate;
+    logic                   decided_marker;
+    logic [3:0]             pair_pick;
+    logic [METRIC_BITS-1:0] pair_metric [4];
+    logic [3:0]             pair_best;
+    logic [STATES-1:0]      best_state;
+
+    function automatic logic below(input logic [METRIC_BITS-1:0] left, input logic [METRIC_BITS-1:0] right);
+        logic [METRIC_BITS-1:0] difference;
+        difference = left - right;
+        return difference[METRIC_BITS-1];
+    endfunction
+
+    // pairs first, ties to the lower state
+    always_comb begin
+        for (int pair = 0; pair < 4; pair++) begin
+            pair_pick[pair] = below(path_metric[2*pair+1], path_metric[2*pair]);
+            pair_metric[pair] = pair_pick[pair] ? path_metric[2*pair+1] : path_metric[2*pair];
         end
     end
 
-    // oldest bit of state 0
+    // then every pair against the other three
+    always_comb begin
+        for (int pair = 0; pair < 4; pair++) begin
+            pair_best[pair] = 1'b1;
+            for (int other = 0; other < 4; other++) begin
+                if (other < pair) begin
+                    pair_best[pair] &= below(pair_metric[pair], pair_metric[other]);
+                end else if (other > pair) begin
+                    pair_best[pair] &= ~below(pair_metric[other], pair_metric[pair]);
+                end
+            end
+            best_state[2*pair] = pair_best[pair] & ~pair_pick[pair];
+            best_state[2*pair+1] = pair_best[pair] & pair_pick[pair];
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            decided_valid <= 1'b0;
+            decided_gate <= 1'b0;
+            decided_marker <= 1'b0;
             out_valid <= 1'b0;
             out_gate <= 1'b0;
             out_marker <= 1'b0;
         end else begin
-            out_valid <= metric_valid & ~clear;
-            out_gate <= metric_gate & ~clear;
-            out_marker <= metric_marker & ~clear;
+            decided_valid <= metric_valid & ~clear;
+            decided_gate <= metric_gate & ~clear;
+            decided_marker <= metric_marker & ~clear;
+            out_valid <= decided_valid & ~clear;
+            out_gate <= decided_gate & ~clear;
+            out_marker <= decided_marker & ~clear;
         end
     end
 
-    assign out_bit = g_state[0].survivor[DEPTH-1];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            out_bit <= 1'b0;
+        end else if (decided_valid) begin
+            out_bit <= |(best_state & oldest_bit);
+        end
+    end
 
 endmodule

@@ -3,7 +3,7 @@
 module viterbi_tb;
 
     localparam realtime PERIOD = 7.273;
-    localparam int LATENCY = 2;
+    localparam int LATENCY = 3;
     localparam int DELAY = 31;
 
     logic clk = 1'b0;
@@ -47,8 +47,11 @@ module viterbi_tb;
     endtask
 
     // Reference detectors with unbounded metrics and the full branch metric
-    // 8 m^2 - m y. Detector 1 breaks ties the wrong way and shows that a
-    // case depends on the tie rule.
+    // 8 m^2 - m y. Each emits the oldest bit of the survivor of the state with
+    // the least metric, the lowest state on a tie. Detector 1 breaks ties in
+    // the add-compare-select the wrong way and shows that a case depends on
+    // that tie rule; highest gives the bit of the highest state on a tie and
+    // shows that a case depends on the rule of the choice.
     longint      reference_metric [2][8];
     logic [31:0] reference_survivor [2][8];
 
@@ -61,9 +64,11 @@ module viterbi_tb;
         end
     endtask
 
-    task automatic reference_step(input int detector, input int y, output logic decoded);
+    task automatic reference_step(input int detector, input int y, output logic decoded, output logic highest);
         longint      metric [8];
         logic [31:0] survivor [8];
+        int          lowest_best;
+        int          highest_best;
         for (int t = 0; t < 8; t++) begin
             int     b0;
             int     b1;
@@ -92,13 +97,26 @@ module viterbi_tb;
             reference_metric[detector][t] = metric[t];
             reference_survivor[detector][t] = survivor[t];
         end
-        decoded = reference_survivor[detector][0][31];
+        lowest_best = 0;
+        highest_best = 0;
+        for (int t = 1; t < 8; t++) begin
+            if (metric[t] < metric[lowest_best]) begin
+                lowest_best = t;
+            end
+            if (metric[t] <= metric[highest_best]) begin
+                highest_best = t;
+            end
+        end
+        decoded = survivor[lowest_best][31];
+        highest = survivor[highest_best][31];
     endtask
 
     // what went in, kept until its bit comes out
     typedef struct {
         logic bit_value;
         logic known;
+        logic run;
+        logic run_last;
         logic gate;
         logic marker;
     } sample_t;
@@ -107,8 +125,11 @@ module viterbi_tb;
         int   cycle;
         logic decoded;
         logic other;
+        logic highest;
         logic sent;
         logic known;
+        logic run;
+        logic run_last;
         logic gate;
         logic marker;
         logic vector;
@@ -122,9 +143,17 @@ module viterbi_tb;
 
     logic current_bit;
     logic current_known;
+    logic current_run;
+    logic current_run_last;
+    logic next_run = 1'b0;
+    logic next_run_last = 1'b0;
+    logic other_highest;
     int   checked = 0;
     int   checked_sent = 0;
     int   ties_visible = 0;
+    int   choices_visible = 0;
+    int   run_bits_checked = 0;
+    int   runs_checked = 0;
     int   markers = 0;
     int   ones = 0;
     int   vectors_checked = 0;
@@ -164,6 +193,15 @@ module viterbi_tb;
                     if (entry.decoded != entry.other) begin
                         ties_visible++;
                     end
+                    if (entry.decoded != entry.highest) begin
+                        choices_visible++;
+                    end
+                    if (entry.known && entry.run) begin
+                        run_bits_checked++;
+                    end
+                    if (entry.known && entry.run_last) begin
+                        runs_checked++;
+                    end
                     if (out_marker) begin
                         markers++;
                     end
@@ -184,19 +222,23 @@ module viterbi_tb;
                 sample_t incoming;
                 incoming.bit_value = current_bit;
                 incoming.known = current_known;
+                incoming.run = current_run;
+                incoming.run_last = current_run_last;
                 incoming.gate = in_gate;
                 incoming.marker = in_marker;
                 sample_log.push_back(incoming);
                 if (sample_log.size() > DELAY) begin
                     oldest = sample_log.pop_front();
                 end else begin
-                    oldest = '{bit_value: 1'b0, known: 1'b0, gate: 1'b0, marker: 1'b0};
+                    oldest = '{bit_value: 1'b0, known: 1'b0, run: 1'b0, run_last: 1'b0, gate: 1'b0, marker: 1'b0};
                 end
                 entry.cycle = cycle;
-                reference_step(0, int'($signed(in_sample)), entry.decoded);
-                reference_step(1, int'($signed(in_sample)), entry.other);
+                reference_step(0, int'($signed(in_sample)), entry.decoded, entry.highest);
+                reference_step(1, int'($signed(in_sample)), entry.other, other_highest);
                 entry.sent = oldest.bit_value;
                 entry.known = oldest.known;
+                entry.run = oldest.run;
+                entry.run_last = oldest.run_last;
                 entry.gate = oldest.gate;
                 entry.marker = oldest.marker;
                 entry.vector = vector_check;
@@ -230,6 +272,8 @@ module viterbi_tb;
         end
         current_bit = new_bit;
         current_known = known;
+        current_run = next_run;
+        current_run_last = next_run_last;
     endtask
 
     task automatic finish_burst();
@@ -238,17 +282,19 @@ module viterbi_tb;
         in_marker = 1'b0;
     endtask
 
-    // ideal levels 16 m of random NRZ bits with noise below half a level step
+    // the ideal level 16 m of an NRZ bit with noise below half a level step
+    task automatic record_bit(input logic new_bit, input int noise, input logic known);
+        int m;
+        int n;
+        m = (2 * int'(new_bit) - 1) + (2 * int'(recorded[2]) - 1) - (2 * int'(recorded[1]) - 1) - (2 * int'(recorded[0]) - 1);
+        n = $urandom_range(2 * noise) - noise + $urandom_range(2 * noise) - noise;
+        recorded = {new_bit, recorded[2:1]};
+        present(16 * m + n, new_bit, known);
+    endtask
+
     task automatic recorded_bits(input int count, input int noise, input logic known);
         repeat (count) begin
-            logic new_bit;
-            int   m;
-            int   n;
-            new_bit = 1'($urandom);
-            m = (2 * int'(new_bit) - 1) + (2 * int'(recorded[2]) - 1) - (2 * int'(recorded[1]) - 1) - (2 * int'(recorded[0]) - 1);
-            n = $urandom_range(2 * noise) - noise + $urandom_range(2 * noise) - noise;
-            recorded = {new_bit, recorded[2:1]};
-            present(16 * m + n, new_bit, known);
+            record_bit(1'($urandom), noise, known);
         end
         finish_burst();
     endtask
@@ -275,13 +321,18 @@ module viterbi_tb;
     endtask
 
     // After a clear, -48 -32 -16 -48 leaves two paths of equal metric into
-    // state 0 that place a single 1 on the first or the second sample.
+    // state 0 that place a single 1 on the first or the second sample. In the
+    // zeros that follow, state 0 ties for the least metric with state 5 or 2
+    // of an alternating path, whose oldest bits differ in 5 of the 9 bits
+    // checked, so the case depends on the tie rule of the choice too.
     task automatic tie_case();
         int y [4] = '{-48, -32, -16, -48};
         int ties_before;
+        int choices_before;
         int tie_checked;
         pulse_clear(1'b0);
         ties_before = ties_visible;
+        choices_before = choices_visible;
         tie_checked = checked_sent;
         for (int n = 0; n < 4; n++) begin
             present(y[n], n == 0, 1'b1);
@@ -294,9 +345,47 @@ module viterbi_tb;
         if (ties_visible - ties_before != 2) begin
             fail($sformatf("the tie case changed %0d bits under the other tie rule, expected 2", ties_visible - ties_before));
         end
+        if (choices_visible - choices_before != 5) begin
+            fail($sformatf("the tie case changed %0d bits with the highest state chosen on a tie, expected 5",
+                           choices_visible - choices_before));
+        end
         if (checked_sent - tie_checked != 9) begin
             fail("the tie case did not check the bits of its first samples");
         end
+    endtask
+
+    // An alternating run gives zero samples on the recorded path and on its
+    // inverse, and state 0 lies on neither. Each run of exactly length code
+    // bits (the bits on either side repeat its end bits) follows random bits
+    // in one burst, and every bit from the clear on is checked against the
+    // recorded bits.
+    int run_lengths [16] = '{30, 31, 32, 33, 34, 40, 45, 50, 55, 60, 65, 70, 75, 80, 85, 90};
+    int runs_sent = 0;
+    int run_bits_sent = 0;
+
+    task automatic alternating_runs();
+        pulse_clear(1'b0);
+        foreach (run_lengths[index]) begin
+            int   length;
+            logic run_bit;
+            length = run_lengths[index];
+            repeat ($urandom_range(80, 40)) begin
+                record_bit(1'($urandom), 7, 1'b1);
+            end
+            run_bit = recorded[2];
+            for (int n = 0; n < length; n++) begin
+                next_run = 1'b1;
+                next_run_last = n == length - 1;
+                record_bit(run_bit, 7, 1'b1);
+                run_bit = ~run_bit;
+            end
+            next_run = 1'b0;
+            next_run_last = 1'b0;
+            record_bit(recorded[2], 7, 1'b1);
+            runs_sent++;
+            run_bits_sent += length;
+        end
+        recorded_bits(DELAY + 40, 7, 1'b1);
     endtask
 
     // the reference model's stream, from a clear
@@ -374,6 +463,11 @@ module viterbi_tb;
 
         tie_case();
 
+        alternating_runs();
+        valid_percent = 100;
+        alternating_runs();
+        valid_percent = 70;
+
         model_vectors();
 
         // every cycle valid
@@ -388,8 +482,14 @@ module viterbi_tb;
         end
         $display("%0d bits, %0d of them against the recorded bits, %0d ones, %0d markers, %0d decided by ties",
                  checked, checked_sent, ones, markers, ties_visible);
-        if (checked_sent < 5000 || markers < 100 || ties_visible < 2) begin
+        $display("%0d bits decided by the lowest state of least metric, %0d alternating runs with %0d bits checked",
+                 choices_visible, runs_checked, run_bits_checked);
+        if (checked_sent < 5000 || markers < 100 || ties_visible < 2 || choices_visible < 5) begin
             fail("the stimulus missed a case");
+        end
+        if (runs_checked != runs_sent || run_bits_checked != run_bits_sent || runs_sent != 2 * $size(run_lengths)) begin
+            fail($sformatf("%0d alternating runs of %0d with %0d bits of %0d checked",
+                           runs_checked, runs_sent, run_bits_checked, run_bits_sent));
         end
         if (errors == 0) begin
             $display("BENCH PASS");
