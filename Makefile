@@ -213,8 +213,8 @@ signoff-after:
 	$(MAKE) --no-print-directory --output-sync=target -j$(DELAYED_JOBS) slack-table fill-timing fill-timing-fails \
 	    glitch-power glitch-power-fails delayed-sim delayed-sim-fails scan-delay scan-delay-fails
 
-signoff-inputs: final design-grades clock-offset scan-shift four-state pad-list pad-list-fails spare-reach \
-    spare-reach-fails shift-exception shift-exception-fails
+signoff-inputs: final design-grades top-layer top-layer-fails clock-offset scan-shift four-state pad-list \
+    pad-list-fails spare-reach spare-reach-fails shift-exception shift-exception-fails
 
 signoff-weaverbird:
 	signoff run signoff/weaverbird.toml -j $(SIGNOFF_JOBS) --out build/signoff $(SIGNOFF_FLAGS) \

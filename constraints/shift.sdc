@@ -1,4 +1,8 @@
-set test_period 40.0
+# The flow's test hold repair shifts at the core period, so that its padding
+# keeps the setup of capture, which runs the same paths at that period.
+if {![info exists test_period]} {
+    set test_period 40.0
+}
 set scan_enable 1
 source constraints/test.sdc
 

@@ -20,7 +20,7 @@ ECO_BASE_FILES := $(sort $(shell find rtl tb tests doc -type f)) design.json
 ECO_RTL = $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 .PHONY: eco-sources eco-synth eco-equiv eco eco-final eco-bench eco-clock-offset eco-scan-shift \
-    eco-four-state eco-pad-list signoff-eco eco-plan eco-wire-check-fails
+    eco-four-state eco-pad-list eco-top-layer signoff-eco eco-plan eco-wire-check-fails
 
 # the main sources with the patch applied
 $(ECO_BUILD)/sources.sha: FORCE
@@ -178,6 +178,10 @@ eco-paths: $(ECO_BUILD)/final/weaverbird.odb
 	    grep -A60 "^eco paths" $(ECO_BUILD)/final/paths_$$mode.log | grep "^eco paths\|group\|(MET)\|(VIOLATED)"; \
 	done
 
+# no signal wire above the top routing layer on the ECO's final layout
+eco-top-layer: $(ECO_BUILD)/final/weaverbird.def
+	$(MAKE) --no-print-directory top-layer TOP_LAYER_DEF=$<
+
 # the pins of the ECO chip are those of the base
 eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	$(PAD_LIST) --def $< --interface doc/interface.rst --out $(ECO_BUILD)/pad_list.rst
@@ -186,6 +190,6 @@ eco-pad-list: $(ECO_BUILD)/final/weaverbird.def pad-list
 	cmp $(ECO_BUILD)/pad_list_base.txt $(ECO_BUILD)/pad_list_eco.txt
 	@echo "pad list: the pads of the ECO chip are those of the base"
 
-signoff-eco: eco-final eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list eco-wire-check-fails
+signoff-eco: eco-final eco-top-layer eco-equiv eco-clock-offset eco-scan-shift eco-four-state eco-pad-list eco-wire-check-fails
 	$(if $(ECO_CONFIG),,$(error set ECO_CONFIG to the configuration of the change))
 	signoff run $(ECO_CONFIG) --out $(ECO_BUILD)/signoff $(SIGNOFF_FLAGS)

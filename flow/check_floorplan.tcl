@@ -230,25 +230,6 @@ regexp {top_supply_layer\s*=\s*"([^"]+)"} $limits -> top_supply_layer
 judge [expr {[lindex [split $signal_layers -] end] eq $top_layer}] "signals end at $top_layer"
 judge [expr {[lindex [split $clock_layers -] end] eq $top_layer}] "clocks end at $top_layer"
 judge [expr {[lindex $ring_layers end] eq $top_supply_layer}] "supplies end at $top_supply_layer"
-set tech [[ord::get_db] getTech]
-set top_level [[$tech findLayer $top_layer] getRoutingLevel]
-set high_wires 0
-set in_nets 0
-set stream [open $def_file]
-while {[gets $stream line] >= 0} {
-    if {[regexp {^NETS } $line]} {
-        set in_nets 1
-    } elseif {[regexp {^END NETS} $line]} {
-        set in_nets 0
-    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+)} $line -> layer_name]} {
-        set layer [$tech findLayer $layer_name]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-            incr high_wires
-        }
-    }
-}
-close $stream
-judge [expr {$high_wires == 0}] "$high_wires signal wires above $top_layer"
 
 # scan chains, traced over the buffers and inverter pairs that repair puts on
 # long scan nets

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_corners
 # the repaired layout, or the wiring of a metal-only change
-set start [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "test_repair"}]
+set start [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "capture_repair"}]
 read_db $build_dir/$start/$design.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

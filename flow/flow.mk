@@ -81,19 +81,21 @@ $(eval $(call flow_stage,test_hold,$(FLOW_BUILD)/cts/weaverbird.odb $(wildcard c
 $(eval $(call flow_stage,route,$(FLOW_BUILD)/test_hold/weaverbird.odb flow/route.tcl $(flow_common)))
 $(eval $(call flow_stage,repair,$(FLOW_BUILD)/route/weaverbird.odb $(FLOW_SDC) flow/repair.tcl $(flow_common)))
 $(eval $(call flow_stage,test_repair,$(FLOW_BUILD)/repair/weaverbird.odb $(wildcard constraints/*.sdc) flow/test_repair.tcl flow/repair.tcl $(flow_common)))
-$(eval $(call flow_stage,final,$(FLOW_BUILD)/test_repair/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
+$(eval $(call flow_stage,capture_repair,$(FLOW_BUILD)/test_repair/weaverbird.odb $(wildcard constraints/*.sdc) flow/capture_repair.tcl flow/repair.tcl $(flow_common)))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/capture_repair/weaverbird.odb flow/final.tcl flow/gds.py $(flow_common)))
 
 $(FLOW_BUILD)/spares/weaverbird.def: $(FLOW_BUILD)/spares/weaverbird.odb
 $(FLOW_BUILD)/cts/weaverbird.def: $(FLOW_BUILD)/cts/weaverbird.odb
 $(FLOW_BUILD)/final/weaverbird.def $(FLOW_BUILD)/final/weaverbird.gds: $(FLOW_BUILD)/final/weaverbird.odb
 
-.PHONY: spares cts test_hold route repair test_repair final clock-offset clock-offset-fails picture-routed
+.PHONY: spares cts test_hold route repair test_repair capture_repair final clock-offset clock-offset-fails picture-routed
 spares: $(FLOW_BUILD)/spares/weaverbird.odb
 cts: $(FLOW_BUILD)/cts/weaverbird.odb
 test_hold: $(FLOW_BUILD)/test_hold/weaverbird.odb
 route: $(FLOW_BUILD)/route/weaverbird.odb
 repair: $(FLOW_BUILD)/repair/weaverbird.odb
 test_repair: $(FLOW_BUILD)/test_repair/weaverbird.odb
+capture_repair: $(FLOW_BUILD)/capture_repair/weaverbird.odb
 final: $(FLOW_BUILD)/final/weaverbird.odb
 
 # macro clock lead over the wrapper registers, at both corners
@@ -118,6 +120,23 @@ clock-offset-fails: $(FLOW_BUILD)/cts/weaverbird.def
 	! FLOW_DEF=$(FLOW_BUILD)/cts/late.def FLOW_CORNER=slow $(OPENROAD) -exit flow/clock_offset.tcl \
 	    > $(FLOW_BUILD)/cts/late.log 2>&1
 	grep "^FAIL: u_core.u_buffer_a.u_track_0.u_macro A_CLK ahead by" $(FLOW_BUILD)/cts/late.log
+
+# signal wires above the routing top layer on the final layout, which must
+# fail on a copy with one Metal5 segment raised to TopMetal1
+TOP_LAYER_DEF ?= $(FLOW_BUILD)/final/weaverbird.def
+
+.PHONY: top-layer top-layer-fails
+top-layer: $(TOP_LAYER_DEF)
+	FLOW_DEF=$< $(OPENROAD) -exit flow/top_layer.tcl > $(dir $<)top_layer.log 2>&1 \
+	    || { grep "^FAIL" $(dir $<)top_layer.log | head -20; tail -1 $(dir $<)top_layer.log; exit 1; }
+	@grep "^top layer" $(dir $<)top_layer.log
+
+top-layer-fails: $(TOP_LAYER_DEF)
+	awk '/^NETS / { nets = 1 } nets && !raised && / NEW Metal5 \( [0-9]+ [0-9]+ \) \( [0-9]+ \* \)$$/ \
+	    { sub(/NEW Metal5/, "NEW TopMetal1"); raised = 1 } { print }' $< > $(dir $<)raised.def
+	! cmp -s $< $(dir $<)raised.def
+	! FLOW_DEF=$(dir $<)raised.def $(OPENROAD) -exit flow/top_layer.tcl > $(dir $<)raised.log 2>&1
+	grep "^FAIL: [1-9][0-9]* wire points or vias above Metal5" $(dir $<)raised.log
 
 # each mode's worst setup path of sign-off at the slow corner, at each grade,
 # again with the GDS's metal fill as grounded neighbours in the flow's own

@@ -67,13 +67,13 @@ four-state-fails: $(PLACED_NETLIST)
 # proof of the shift mode false path from fmt_ready, on the routed layout; it
 # must fail for a scan input, which also reaches a chain's first scan data pin
 .PHONY: shift-exception shift-exception-fails
-shift-exception: $(FLOW_BUILD)/test_repair/weaverbird.odb
-	FLOW_STAGE=test_repair $(PNR) -exit flow/shift_exception.tcl > $(FLOW_BUILD)/test_repair/shift_exception.log 2>&1 \
-	    || { grep "^FAIL\|Error" $(FLOW_BUILD)/test_repair/shift_exception.log; exit 1; }
-	grep "^shift exception" $(FLOW_BUILD)/test_repair/shift_exception.log
+shift-exception: $(FLOW_BUILD)/capture_repair/weaverbird.odb
+	FLOW_STAGE=capture_repair $(PNR) -exit flow/shift_exception.tcl > $(FLOW_BUILD)/capture_repair/shift_exception.log 2>&1 \
+	    || { grep "^FAIL\|Error" $(FLOW_BUILD)/capture_repair/shift_exception.log; exit 1; }
+	grep "^shift exception" $(FLOW_BUILD)/capture_repair/shift_exception.log
 
-shift-exception-fails: $(FLOW_BUILD)/test_repair/weaverbird.odb
-	! FLOW_STAGE=test_repair FLOW_PORT=afe_a_sample[1] $(PNR) -exit flow/shift_exception.tcl \
-	    > $(FLOW_BUILD)/test_repair/shift_exception_bad.log 2>&1
+shift-exception-fails: $(FLOW_BUILD)/capture_repair/weaverbird.odb
+	! FLOW_STAGE=capture_repair FLOW_PORT=afe_a_sample[1] $(PNR) -exit flow/shift_exception.tcl \
+	    > $(FLOW_BUILD)/capture_repair/shift_exception_bad.log 2>&1
 	grep "^FAIL: afe_a_sample\[1\] reaches .*/SCD, which is not the data pin of a scan flop" \
-	    $(FLOW_BUILD)/test_repair/shift_exception_bad.log
+	    $(FLOW_BUILD)/capture_repair/shift_exception_bad.log

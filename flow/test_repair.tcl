@@ -6,4 +6,5 @@ set repair_from repair
 set repair_stage test_repair
 set repair_sdc $test_sdc
 set repair_setup 0
+set test_period $::env(CORE_PERIOD)
 source [file join [file dirname [info script]] repair.tcl]
