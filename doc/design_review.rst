@@ -91,8 +91,9 @@ grade. Bench runs are named by their ``+test`` plusarg.
        the launch logic exceed by about 0.1 ns.
      - medium
      - The bus is edge-aligned: data and clock leave on one ``div2_clk``
-       edge and are sampled on the next, giving 8.7 ns for setup. Receiver
-       hold is a minimum output delay. The servo link works the same way.
+       edge and are sampled on the next, giving a byte period less 5.8 ns
+       for setup. Receiver hold is a minimum output delay. The servo link
+       works the same way.
      - func setup and hold at both corners on the byte bus and servo pins;
        bench monitors sample on the rising edge in every run
    * - D9
@@ -136,18 +137,13 @@ grade. Bench runs are named by their ``+test`` plusarg.
        decode it inverted as 0x4A with no code violation.
      - high
      - Payload bytes are scrambled before coding, seeded from the block
-       address, and descrambled by the writer. A payload equal to the
-       scrambling sequence of its block XOR 0xB5 still records the
-       alternating pattern, and nothing in the chip guards against it.
-       Random payloads reach it too: where two scrambled bytes come out as
-       0xB5 after a matching code word, the alternating run is longer than
-       the survivor memory, and the detector misdecodes a noise-free track
-       (about one bit in 7 million on random 64-block tracks at a depth of
-       32, none at 40). The bench run ``bist`` at 6.061 ns meets one in the
-       simulator of the delayed runs, whose random stimulus differs from
-       sign-off's. Open: a deeper survivor memory or the output taken from
-       the best state changes the detector of the specification.
-     - bench run ``scramble``: repeated 0xB5 and 0x4A payloads with noise
+       address, and descrambled by the writer, which makes long runs rare
+       but cannot exclude them. The detector emits the oldest bit of the
+       survivor of the state with the least path metric, not of a fixed
+       state. On a noise-free channel the recorded path keeps the least
+       metric through an alternating run of any length.
+     - bench run ``scramble``: repeated 0xB5 and 0x4A payloads with noise;
+       detector unit bench: alternating runs of 30 to 90 code bits
    * - R4
      - A channel enabled while the self-test owns the memories writes into
        a half that the test's end then frees.
@@ -250,7 +246,8 @@ grade. Bench runs are named by their ``+test`` plusarg.
        pad. A delay on the capture register alone, as the SRAM wrappers
        have, would break sign-off's bound on the spread of one clock's port
        registers. Ready reaches the staging logic through a ``core_clk``
-       register, so at most two bytes follow a drop.
+       register, which adds one byte after a drop, still within the
+       interface's limit.
      - sign-off setup and hold of ``fmt_ready`` in func and bist at every
        corner with propagated clocks, and port skew; bench run ``ready``
        and the streamer's unit testbench (bytes after a drop)

@@ -198,7 +198,8 @@ resolves late.
      - Waveform
    * - ``core_clk``
      - in
-     - up to 165 MHz (6.0605 ns), 25 MHz for scan shift
+     - up to 165 MHz (6.0605 ns) and not slower than ``afe_clk``, 25 MHz
+       for scan shift
      - 50% duty cycle in the constraints
    * - ``afe_clk``
      - in
@@ -402,12 +403,13 @@ it. The bit clock, the SPI clock, scan shift, every board budget and the
 scan input hops (12.5 ns) are the same in both. The servo latency bound is
 in core cycles, so it is longer in time at 137.5 MHz.
 
-At the pins, one more byte may follow a drop of ``fmt_ready``: at most two,
-against the three that the interface allows, because ready passes through a
-second register inside the chip. The views change in their contents: the
-netlist holds the ready register ``u_core.u_streamer.ready_core``, the byte
-bus clock's root buffer and delay cell (``byte_bus_clock_root_buffer``,
-``byte_bus_delay*``), and 2,343 spare cells, each tied input with a tie
+At the pins, one more byte may follow a drop of ``fmt_ready`` than in
+earlier releases, because ready passes through a second register inside the
+chip. A formatter must take every byte that the interface chapter allows
+after a drop. The views change in their contents: the netlist holds the
+ready register ``u_core.u_streamer.ready_core``, the byte bus clock's root
+buffer and delay cell (``byte_bus_clock_root_buffer``, ``byte_bus_delay*``),
+and 2,343 spare cells, each tied input with a tie
 cell of its own, and the Liberty models give the timing at 165 MHz. View
 sizes of the release 3.0 build (``make handoff`` at ``078828e``): LEF
 509,238 bytes, netlist 4,962,128, SPEF 47,947,442, slow Liberty 109,366,

@@ -8,8 +8,9 @@ chapter gives what a testbench or a board designer needs, and nothing about
 the inside that cannot be observed at the pins or through the registers.
 
 Times are given against the pins. A core cycle is one period of ``core_clk``
-(6.0606 ns at 165 MHz). The part runs at any ``core_clk`` up to 165 MHz;
-137.5 MHz is the grade of releases 1.0 to 2.1.
+(6.0606 ns at 165 MHz). The part runs at any ``core_clk`` up to 165 MHz
+and not slower than ``afe_clk``. The grade of releases 1.0 to 2.1 is
+137.5 MHz.
 
 Ports
 -----
@@ -262,11 +263,12 @@ cut it short. A missing block never carries data of an older track.
 
 ``fmt_ready`` is sampled on each rising edge of ``fmt_clk``. After the
 formatter drives ``fmt_ready`` low following a rising edge, it must still
-accept up to three bytes. While it keeps ``fmt_ready`` low, no further byte
-follows those. Bytes resume within four ``fmt_clk`` periods after it drives
-``fmt_ready`` high again. No byte is lost or repeated. With ``fmt_ready``
-high, a half goes out at one byte every ``fmt_clk`` period (two core cycles a
-byte) with no gap between blocks.
+accept up to three bytes, at the first three rising edges after the drop.
+While it keeps ``fmt_ready`` low, no further byte follows those. Bytes resume
+within four ``fmt_clk`` periods after it drives ``fmt_ready`` high again. No
+byte is lost or repeated. With ``fmt_ready`` high, a half goes out at one
+byte every ``fmt_clk`` period (two core cycles a byte) with no gap between
+blocks.
 
 Servo link
 ----------
@@ -316,9 +318,10 @@ For each window and each head, with ``x`` the samples of the window:
    ``I[t] = sum d[m] C(q)`` and ``Q[t] = sum d[m] S(q)``.
 3. The amplitude of each tone is ``A[t] = max(|I[t]|, |Q[t]|) +
    floor(min(|I[t]|, |Q[t]|) / 2)``.
-4. The difference ``A[1] - A[2]`` is shifted right by 8 and saturated to 16
-   bits signed. The sum ``A[1] + A[2]`` is shifted right by 8 and saturated
-   to 16 bits unsigned.
+4. The difference ``A[1] - A[2]`` is shifted right arithmetically by 8
+   (rounding toward minus infinity) and saturated to 16 bits signed. The
+   sum ``A[1] + A[2]`` is shifted right by 8 and saturated to 16 bits
+   unsigned.
 
 The phase advances by the current PILOT_INC_t after each group, so a write
 takes effect from the next group, and the window in which it falls mixes the
@@ -351,14 +354,14 @@ high for at least 200 ns between frames.
      - 0, address[6:0], 8 bits ignored, 16 bits ignored (32 bits)
      - 0 for 16 bits, then data[15:0]
 
-A write takes effect once its 24th bit is sampled. A read samples the
-register once the eighth bit is sampled, and its data leaves during the last
-16 clocks. A frame cut short by ``spi_cs_n`` is discarded, and a write takes
-effect only if all 24 bits arrived. A read cut after its eighth bit has
-already sampled its register, which changes nothing because no read has a
-side effect. Extra clocks after bit 24 of a write or
-bit 32 of a read are ignored. Each complete frame makes exactly one register
-access.
+A write takes effect, and a read samples its register, on the third or
+fourth rising edge of ``core_clk`` after its 24th (eighth) bit is sampled.
+The read data leaves during the last 16 clocks. A frame cut short by
+``spi_cs_n`` is discarded, and a write takes effect only if all 24 bits
+arrived. A read cut after its eighth bit still samples its register, which
+changes nothing because no read has a side effect. Extra clocks after bit
+24 of a write or bit 32 of a read are ignored. Each complete frame makes
+exactly one register access.
 
 Registers
 ---------
@@ -394,7 +397,9 @@ ignore writes. All registers are reset by ``rst_n``.
        bit 4 BIST_DONE, bit 5 BIST_FAIL; sticky, cleared by writing 1: bit 8
        A_OVERFLOW, bit 9 B_OVERFLOW, bit 10 BIST_REFUSED, bit 11
        ENABLE_REFUSED, bit 12 BIST_FINISHED, bit 13 PILOT_FRAME, bit 14
-       PILOT_MISSED
+       PILOT_MISSED. STREAMER_IDLE: no finished half waits or is being
+       sent. It is set once the last byte of the last half is on
+       ``fmt_data``.
    * - 0x03
      - IRQ_ENABLE
      - RW
@@ -459,9 +464,9 @@ The channel counters (0x05 to 0x0A) are also cleared by their channel's soft
 reset. The equalizer has ``N_TAPS`` taps (k = 0 to ``N_TAPS`` - 1), and its
 output is ``y[n] = sat8((sum c[k] x[n-k] + 64) >> 7)``, coefficients taken as
 signed values in units of 1/128. Addresses of taps beyond ``N_TAPS`` are
-reserved. A coefficient written while its channel runs takes effect within
-four core cycles, tap by tap, so the outputs around the change mix old and
-new taps.
+reserved. A coefficient written while its channel runs reaches the
+equalizer within four core cycles of the edge on which the write takes
+effect, tap by tap, so the outputs around the change mix old and new taps.
 
 ``irq`` is asserted while any of STATUS bits 14:8 is set together with its
 enable in IRQ_ENABLE. It follows them one core cycle later. With IRQ_LOW
@@ -513,14 +518,17 @@ track's blocks are dropped, A_OVERFLOW (or B_OVERFLOW) is set, and the writer
 tries again at the next head switch. The half that the writer takes has all
 its blocks marked missing until they are received.
 
-Clearing the enable stops the channel within eight core cycles. The block
-that it was writing is left missing, the half that it was filling is freed
-without being sent, and the halves held by the streamer are sent as usual.
-A_IDLE (B_IDLE) is set once the channel has stopped. Setting the enable again
-starts the channel at the next head switch.
+Clearing the enable stops the channel within eight core cycles of the edge
+on which the write takes effect. The block that it was writing is left
+missing, the half that it was filling is freed without being sent, and the
+halves held by the streamer are sent as usual. The channel's equalizer,
+detector and framer are cleared as it stops, so the samples and head switch
+markers that they hold are dropped and never decoded or counted after the
+enable. A_IDLE (B_IDLE) is set once the channel has stopped. Setting the
+enable again starts the channel at the next head switch.
 
 Soft reset acts like a disable while it is set, and in addition clears the
-channel's equalizer, detector, framer and writer state and its counters. The
+writer state and the counters of the channel. The
 FIFO, the pilot window count, the coefficients and the registers are not
 reset. The first head switch after soft reset is released starts writing,
 when the channel is enabled.
@@ -529,16 +537,17 @@ Memory self-test
 ----------------
 
 Writing 1 to BIST_START starts the self-test when both enables are clear,
-both channels are idle, the streamer is idle with no finished half waiting,
-and no self-test is running. Otherwise the start is refused and BIST_REFUSED
-is set. A started test sets BIST_BUSY, clears BIST_DONE, BIST_FAIL and
-BIST_RESULT, and runs March C- over all ten macros at once, first with a
+both channels are idle, STREAMER_IDLE is set, and no self-test is running.
+Otherwise the start is refused and BIST_REFUSED is set. A start written while
+the last byte of a half is still on ``fmt_data`` is accepted, and the byte is
+delivered whole. A started test sets BIST_BUSY, clears BIST_DONE, BIST_FAIL
+and BIST_RESULT, and runs March C- over all ten macros at once, first with a
 solid background (all zeros) and then with a checkerboard (0x5555... at even
 addresses, 0xAAAA... at odd ones), 5,120 accesses in all. It finishes in
 under 12,000 core cycles from the accepted write. BIST_BUSY then clears,
-BIST_DONE, BIST_FINISHED and ``bist_done`` are set, and BIST_RESULT and
-``bist_fail`` give the result. ``bist_done`` and ``bist_fail`` hold until
-the next accepted start or ``rst_n``.
+BIST_DONE and ``bist_done`` are set, and BIST_FINISHED one core cycle later.
+BIST_RESULT and ``bist_fail`` give the result. ``bist_done`` and
+``bist_fail`` hold until the next accepted start or ``rst_n``.
 
 A write that sets BIST_START together with A_ENABLE or B_ENABLE is refused
 as a start and sets BIST_REFUSED, and its other bits take effect.

@@ -103,8 +103,8 @@ and ``scan_en`` low) with ``core_clk`` at up to the grade's frequency:
    ``spi_cs_n`` high for 1 us after the release.
 2. Write 0x0100 to CONTROL (address 0x01) over SPI. Both channel enables are
    clear after reset, so the start is accepted.
-3. Wait for ``bist_done`` to rise, 5,140 core cycles after the write's last
-   bit (under 12,000 at any clock).
+3. Wait for ``bist_done`` to rise, 5,139 or 5,140 core cycles after the
+   last rising edge of ``spi_clk`` of the write (under 12,000 at any clock).
 4. Read ``bist_fail``, or read BIST_RESULT (address 0x04) for the fail flag of
    each macro: bits 0 to 3 head A track macros, bit 4 head A table, bits 5 to
    8 head B track macros, bit 9 head B table.

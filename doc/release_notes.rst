@@ -73,11 +73,11 @@ period with margin, and synthesis's estimate, which missed by up to 1.2 ns,
 was left to the layout. The ready capture register and the other byte bus
 registers are clocked late as one group behind a delay cell on a root
 buffer of their own, and ready reaches the streamer through a second
-register, so one more byte may follow a drop of ``fmt_ready`` (two, against
-three allowed). The scan input hops into chain heads on ``core_clk`` are
-bounded by the ``afe_clk`` period in func and bist. Two repair stages work
-on the extracted routed wiring, and each tied spare input has a tie cell of
-its own. The run records are "Closure at 165 MHz" and "Release 3.0".
+register, so one more byte may follow a drop of ``fmt_ready``. The scan
+input hops into chain heads on ``core_clk`` are bounded by the ``afe_clk``
+period in func and bist. Two repair stages work on the extracted routed
+wiring, and each tied spare input has a tie cell of its own. The run records
+are "Closure at 165 MHz" and "Release 3.0".
 
 Release 2.1
 -----------

@@ -144,9 +144,16 @@ out are 0 with the gate low and no marker. The add-compare-select
 recursion closes in one cycle. Where both paths into a state have the same
 metric, the one from the state with ``b[n-3] = 0`` is taken.
 
-Survivors are kept by register exchange, 32 bits deep. Each valid sample the
-detector emits the oldest bit of the survivor of state 0, which is the bit of
-the sample 31 samples back, with that sample's gate and marker.
+Survivors are kept by register exchange, 32 bits deep, for all eight
+states. In the cycle after each decision the detector finds the state with
+the least path metric, the lower-numbered state on a tie, and emits the
+oldest bit of its survivor, which is the bit of the sample 31 samples back,
+with that sample's gate and marker. The choice lies outside the recursion
+and adds one cycle of latency. On an alternating run the recorded path and
+its inverse both give zero output, and a fixed state can follow the inverse
+for as long as the run lasts. On a noise-free channel the recorded path
+keeps the least metric through the run, and a run of any length is decoded
+correctly.
 
 Framer
 ~~~~~~
@@ -187,11 +194,12 @@ and takes the other half. When it holds no half at a marker (after reset, an
 overflow, a disable or a soft reset) it tries the half after the one that it
 last handed over, half 0 after reset. A_ENABLE low or A_SOFT_RESET high (B
 for head B) stops the channel: the writer drops the open block, frees its
-half, and waits for its requests to drain. It reports idle once nothing is
-in flight, and the channel's clock gate then closes. While soft reset is
-high the gate stays open and the equalizer, detector, framer and writer are
-cleared synchronously. The request registers towards the track buffer and
-the channel control are on the ungated clock.
+half, and waits for its requests to drain. The equalizer, detector and
+framer are cleared in the first cycle after the stop. The channel reports
+idle once nothing is in flight, and its clock gate then closes. While soft
+reset is high the gate stays open and the equalizer, detector, framer and
+writer are cleared synchronously. The request registers towards the track
+buffer and the channel control are on the ungated clock.
 
 Pilot demodulator
 ~~~~~~~~~~~~~~~~~
@@ -404,7 +412,7 @@ its idle value in the cycle after an access.
 
 The counts below are per instance. The two read channels, the two track
 buffers, the eight track wrappers and the two table wrappers each have their
-own set, 78 gates over 3,802 flops in all. The clock unit's
+own set, 78 gates over 3,844 flops in all. The clock unit's
 self-test gate, which clocks the macros' self-test port, is not counted.
 
 .. list-table::
@@ -416,7 +424,7 @@ self-test gate, which clocks the macros' self-test port, is not counted.
      - Enable, with the events that open it
    * - channel datapath
      - ``u_channel_clock_gate``
-     - 354
+     - 358
      - channel running (existing gate; the other gates of the equalizer and
        Viterbi detector sit below it)
    * - equalizer sample delay line
@@ -433,7 +441,7 @@ self-test gate, which clocks the macros' self-test port, is not counted.
      - a valid sample, a pipeline clear
    * - Viterbi path metrics and survivors
      - ``u_path_clock_gate``
-     - 303
+     - 320
      - a valid metric stage, a pipeline clear
    * - pilot sample count and group sum
      - ``u_decimator_clock_gate``
@@ -703,15 +711,17 @@ Self-test length
 March C- makes ten accesses per word, 2,560 over the 256 words, once for each
 of the two backgrounds. With the four-cycle waits on either side of the
 enable, the drain of the last compare and the release of the halves, the test
-takes 5,137 cycles from the start pulse and 5,140 from the accepted SPI write
-to ``bist_done``, against the bound of 12,000.
+takes 5,137 cycles from the start pulse to ``bist_done``, and 5,139 or 5,140
+from the last rising ``spi_clk`` edge of the accepted SPI write, against the
+bound of 12,000.
 
 Byte bus and ready
 ~~~~~~~~~~~~~~~~~~
 
 The bus is edge-aligned: data and ``fmt_clk`` leave on the same ``div2_clk``
 edge and the formatter samples on the next, so the data path has a whole byte
-period less 5.8 ns, 8.7 ns, from the launching register to the pin. The
+period less 5.8 ns from the launching register to the pin, 6.3 ns in the
+165 MHz grade and 8.7 ns in the 137.5 MHz grade. The
 formatter's hold is met by the data reaching the pins after the clock, which
 the constraints state as a minimum output delay of 0. ``fmt_ready`` is valid
 6.5 ns after the ``fmt_clk`` edge at its pin, and its capture register
@@ -741,8 +751,8 @@ for hold against the late clock at the cost of its functional setup.
 The late capture clock leaves the staging logic too little of its core
 cycle, so ready passes through a ``core_clk`` register, ``ready_core``,
 before the streamer stages a byte one core cycle ahead of the output
-register. At most two bytes follow a drop of ready in simulation, and the
-interface allows three.
+register. This register adds one byte to those that follow a drop of
+ready.
 
 Static IR drop
 ~~~~~~~~~~~~~~
