@@ -386,12 +386,12 @@ chain 1 rather than a spare flop.
      - 7.2727 ns
      - 68.75 MHz
      - 34.375 MHz
-     - 1.0 to 2.1, and 3.1
+     - 1.0 to 2.1, and from 3.1
    * - 165 MHz
      - 6.0605 ns
      - 82.5 MHz
      - 41.25 MHz
-     - 3.0 and 3.1
+     - from 3.0
 
 From release 3.1 both grades are signed off on the one layout of release
 3.0: 165 MHz as ``weaverbird`` and 137.5 MHz as ``weaverbird-137``. The
@@ -421,6 +421,14 @@ The views of release 3.1 (``make handoff`` at ``849ef84``) equal those of
 release 3.0, and ``weaverbird-137.sdc`` has 11,716 bytes. At 137.5 MHz the
 core draws 27.85 mW on the workload.
 
+Release 3.3 is a new layout with the outline, pads, pin order and board
+timing of release 3.0, so the pad list is unchanged. Its detector takes one
+more core cycle, which moves the byte bus by a core cycle at most, and a
+channel stopped in mid-track no longer writes that track after an enable,
+as the interface chapter requires. The netlist has 42 more flops and the
+spare cells of release 3.0. The core draws 31.57 mW on the workload at 165 MHz
+and 28.29 mW at 137.5 MHz.
+
 Open items
 ----------
 
@@ -428,5 +436,6 @@ The sign-off of each grade has one open item. It changes neither the
 outline, the pads nor the board timing.
 
 - The routing check counts the bond pad of each of the 42 signal pads, which
-  is on TopMetal2, as a signal net above Metal5. No signal wire runs above
-  Metal5, so this is a fault of the check.
+  is on TopMetal2, as a signal net above Metal5. The project's top layer
+  check on the final layout finds no signal wire or via above Metal5, so
+  this is a fault of the check.

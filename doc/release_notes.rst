@@ -1,6 +1,25 @@
 Release notes
 =============
 
+Release 3.3
+-----------
+
+Release 3.3 is a new layout of the whole chip for two mends of the RTL, on
+the floorplan, pad ring, pin order, memories and modes of release 3.0. The
+Viterbi detector emits the oldest bit of the survivor of the state with the
+least path metric, a cycle after its decisions, instead of state 0's, so an
+alternating run of any length is decoded correctly on a noise-free channel.
+A channel's equalizer, detector and framer are cleared as it stops, so a
+head switch marker or sample held in them no longer acts after the enable,
+where it took a half in mid-track. The chip has 42 more flops, and its
+chains are 1,184 and 1,185 flops long.
+
+The test hold repair of the flow reads the shift constraints at the core
+period, and a stage after it repairs setup with the capture constraints, so
+that hold padding in test mode keeps capture's setup. The check that stands
+in for sign-off's routing layer item reads the final layout, and an ECO's,
+instead of the placed design. The run record is "Release 3.3".
+
 Release 3.2
 -----------
 
@@ -196,6 +215,7 @@ period, and at 3.0 because no configuration includes the limits of the
 
 .. code-block:: sh
 
+   git checkout 19fbbd0 && make signoff        # release 3.2, whose make signoff 19fbbd0 mends
    git checkout 851cf02 && make signoff        # release 3.1
    git checkout 851cf02 && make handoff        # views of release 3.1
    git checkout 078828e && make signoff        # release 3.0 (and make workload-137)
@@ -209,5 +229,9 @@ period, and at 3.0 because no configuration includes the limits of the
    git checkout 7a749a1 && make handoff        # views of release 1.1
    git checkout 7a749a1 && make handoff-1.0    # views of release 1.0
 
+At ``79ff938``, ``make eco-final`` and ``make signoff-eco`` run the
+metal-only ECO of release 2.1 on its routed base. The ECO rules stay in
+``eco/eco.mk`` at later commits and run there only when a change names its
+patch and configuration in ``ECO_PATCH`` and ``ECO_CONFIG``.
 At ``7a749a1``, ``make eco-final`` runs the ECO of release 1.1 on the routed
 1.0 database and ``make signoff-eco`` signs off the ECO chip alone.

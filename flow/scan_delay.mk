@@ -102,6 +102,6 @@ $(SCAN_DELAY_BAD)/unannotated.log: $(call scan_delay_netlist,slow-165) $(call sc
 	! $(call scan_delay_env,slow-165) $(SCAN_DELAY_SIM) $(SCAN_DELAY_BAD)/unannotated delayed slow 6.0605 \
 	    $(call scan_delay_netlist,slow-165) $(SCAN_DELAY_BAD)/unannotated.sdf > $@.new 2>&1
 	cat $@.new
-	grep "^FAIL: scan delay simulation (delayed, .*): the SDF was not fully annotated: .*cells 33770/33771 matched" $@.new
+	grep "^FAIL: scan delay simulation (delayed, .*): the SDF was not fully annotated: .*cells [0-9]*/[0-9]* matched (1 not found" $@.new
 	rm $(SCAN_DELAY_BAD)/unannotated.sdf
 	mv $@.new $@

@@ -8,82 +8,82 @@ a 14-tap filter, detected by an 8-state Viterbi detector, framed from the
 8b/10b code and written into ping-pong track buffers. Finished tracks leave in
 block order on an 8-bit byte bus on the east pads, and a pilot demodulator on
 each head sends the tracking error to the drum servo over a three-wire link.
-The chip holds about 26,200 logic cells and ten SRAM macros in a ring of 58
+The chip holds about 27,000 logic cells and ten SRAM macros in a ring of 58
 pads, and is configured over an SPI register port.
 
-Release 3.2 is the layout of release 3.1, unchanged, with simulations of
-the routed netlist with the delays of the slow and fast corners and a bound
-on the time from `rst_n` to the outputs' reset values. Release 3.1 signed
-off that layout at both grades of the part: 165 MHz as `weaverbird` and
-137.5 MHz, the core clock of the requirements and of releases 1.0 to 2.1,
-as `weaverbird-137`. The two configurations judge the one build and differ
-only in the locked limits, the core period of the constraints and the bench
-period. Release 3.0 has the function of release 2.1 with the programmable
-interrupt polarity (CONTROL bit 4, IRQ_LOW) in the sources, the pins, pad
-ring, outline, memories and modes of the earlier releases, and the spare
-cell groups of release 2.1, each tied input with a tie cell of its own.
+Release 3.3 is a new layout of the whole chip for two mends of the RTL. The
+Viterbi detector emits the oldest bit of the survivor of the state with the
+least path metric, so an alternating run longer than the survivor memory
+is no longer decoded inverted, and a channel's equalizer, detector and
+framer are cleared as it stops, so a head switch marker held at the stop no
+longer takes a half after the enable. The check that stands in for
+sign-off's routing layer item now reads the final layout. The floorplan,
+pad ring, pin order, memories and modes are those of release 3.0. Both
+grades are signed off on the one layout: 165 MHz as `weaverbird` and
+137.5 MHz as `weaverbird-137`, which differ only in the locked limits, the
+core period of the constraints and the bench period.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The release run of commit `e567196`
-(tagged `v3.2`), a plain `make signoff` from a clean checkout, ends SIGNOFF
-OPEN for both configurations, with the record check passing and one open
-check each: the routing check counts the bond pads of the 42 signal pads as nets
+The design is **not signed off**. The recording run of commit `0520290`,
+the layout of this release, from a clean checkout with `SIGNOFF_FLAGS=--record`
+(the two grades side by side in two checkouts of that commit sharing one
+build folder), ends SIGNOFF OPEN for both configurations with one open check
+each: the routing check counts the bond pads of the 42 signal pads as nets
 above Metal5, which is a fault of the check. Every other check passes, DRC,
 LVS, mutants and timing in all four modes at all three corners at both
-grades among them. `signoff/pending` lists the open item and the project's
-own open rows: the Viterbi detector's survivor depth and the capture one
-core period after the last shift. That run's delayed simulations passed, but its
-`make signoff` stopped in the fill and glitch estimates on a race between
-two makes side by side; `19fbbd0` runs them in one make, and they passed
-on the release run's build (`make signoff-after`). A whole `make signoff`
-of `19fbbd0` has not been run.
+grades among them. The record check was not applied, since that run wrote
+`runs/signoff.csv`. Its estimates and delayed simulations stopped on a
+planted-fault check that expected the cell count of the earlier layout,
+mended since, so they have not yet been run on this layout.
+`signoff/pending` lists the open item and the project's own open row, the
+scan capture one core period after the last shift.
 
 ## Targets
 
-Figures come from the release run of commit `e567196` (recorded in
-`runs/release_3.2.rst`; its sign-off figures equal those of the release 3.1
-run, and `runs/signoff.csv` holds them from the recording run of `849ef84`),
-from the bench runs named by their `+test` plusarg, and from the records in
-`runs/`. Timing rests on the kit's Liberty views of the SRAM macros, and the
-metal fill, which lies in the GDS alone, is not in the extracted parasitics.
+Figures come from the recording run of commit `0520290` (recorded in
+`runs/release_3.3.rst` and `runs/signoff.csv`), from the bench runs named by
+their `+test` plusarg, and from the records in `runs/`. Timing rests on the
+kit's Liberty views of the SRAM macros, and the metal fill, which lies in
+the GDS alone, is not in the extracted parasitics.
 
 | Target | Required | 165 MHz | 137.5 MHz | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup, every mode | the grade's period at 1.08 V, 125 C, 5% OCV, 220 ps | func and bist +0.227 ns, capture +0.333, shift +1.673 (slow) | func, bist and capture +1.545 ns, shift +1.673 (slow) | sign-off slack, routed | met |
-| Hold, every mode and corner | 50 ps uncertainty | least +0.127 ns (fast) | least +0.127 ns (fast) | sign-off slack | met |
-| Fill margin | every mode's worst setup path positive with the fill estimate | remains +0.113 ns func and bist, +0.117 capture, +1.452 shift | remains +1.329 ns func, bist and capture, +1.452 shift | `make fill-timing` (the flow's estimate, not sign-off) | met |
-| `fmt_ready` | captured on the next `div2_clk` edge | setup +0.227 ns | setup +2.651 ns | sign-off slack | met |
-| Core power | at most 36.0 mW on the workload | 31.11 mW (54.95 with the pads) | 27.85 mW (48.38 with the pads) | sign-off power, goal `core_power_mw` | met |
-| Core power with glitches | at most 36.0 mW | 35.12 mW: 31.11 and 4.01 mW of glitches over one pilot window | not estimated (27.85 mW without glitches) | `make glitch-power` in the release run (the project's estimate, not sign-off) | met |
+| Core clock, setup, every mode | the grade's period at 1.08 V, 125 C, 5% OCV, 220 ps | func and bist +0.399 ns, capture +0.405, shift +1.519 (slow) | func, bist and capture +1.617 ns, shift +1.519 (slow) | sign-off slack, routed | met |
+| Hold, every mode and corner | 50 ps uncertainty | least +0.128 ns (fast) | least +0.128 ns (fast) | sign-off slack | met |
+| Fill margin | every mode's worst setup path positive with the fill estimate | not yet run on this layout | not yet run | `make fill-timing` (the flow's estimate, not sign-off) | open (not run) |
+| `fmt_ready` | captured on the next `div2_clk` edge | setup +0.399 ns | setup +2.823 ns | sign-off slack | met |
+| Core power | at most 36.0 mW on the workload | 31.57 mW (55.41 with the pads) | 28.29 mW (48.82 with the pads) | sign-off power, goal `core_power_mw` | met |
+| Core power with glitches | at most 36.0 mW | not yet run on this layout (31.57 mW without glitches) | not estimated (28.29 mW without glitches) | `make glitch-power` (the project's estimate, not sign-off) | open (not run) |
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 15.27 | 16.92 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | 5,140 | bench `bist` | met |
 | Self-test report | pass or fail for each macro over SPI | BIST_RESULT 0x020C with three planted faults, twice | the same | bench `bist_fault` | met |
 | Interrupt polarity | IRQ_LOW sets `irq` active low, one core cycle after the write | every case to the cycle | the same | bench `irq_polarity` | met |
 | Pilot frame interrupt | PILOT_FRAME and PILOT_MISSED onto `irq` by enable | set once a frame over six windows | the same | bench `pilot_frame` | met |
-| SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.255 ns slow, 0.543 ns fast | the same layout | `make clock-offset` | met |
-| Size | about 31,000 cells | 26,232 logic cells | the same netlist | size check; record "Sizing the equalizer" | met |
+| Alternating runs | every block delivered whole with its recorded payload | runs of 30 to 34 and 40 to 90 code bits decoded exactly | the same RTL | detector unit bench, model check `detector_alternating_runs` | met |
+| Channel stop | a channel enabled again in mid-track writes nothing until the next head switch | stops 0 to 40 samples into a track, 43 enables, nothing written | the same RTL | `read_channel` unit bench, 14 and 6 taps | met |
+| SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.179 ns slow, 0.507 ns fast | the same layout | `make clock-offset` | met |
+| Size | about 31,000 cells | 27,032 logic cells | the same netlist | size check; record "Sizing the equalizer" | met |
 | Die | square, set by the pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows | the same | sign-off goals | met |
-| Spare reach | every logic cell within 150 um of a group, around the strips | 142.0 um at most | the same | `make spare-reach` | met |
-| Scan chains | four, lengths within 5% | 1,174 flops each, shifted through | the same | `make scan-shift` | met |
-| Delayed simulations | every timing-check violation explained; outputs as without delays | 12 runs at slow and at fast: 0 violations outside the classes (synchronizer first stage, check while `rst_n` is low); 9 runs at each corner pass; `test_mode` (with `irq_polarity`) and `pilot_frame` are bench findings, `bist` the detector finding (below) | 12 runs at slow: 0 violations outside the classes; 10 pass, `test_mode` and `pilot_frame` bench findings | `make delayed-sim`, record "Release 3.2" | met, with the bench findings open |
-| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; timer 12.82 ns (`fmt_valid`, slow, 10 pF); 11.95 to 12.16 ns simulated at slow | the same | `make reset-bound`, checked by every delayed run | met |
-| Scan shift and capture with delays | every chain, the same bits as without delays | 9,392 bits equal at slow and fast, 0 violations | 9,392 bits equal at slow | `make scan-delay` | met |
+| Spare reach | every logic cell within 150 um of a group, around the strips | 138.0 um at most | the same | `make spare-reach` | met |
+| Scan chains | four, lengths within 5% | 1,184 and 1,185 flops, shifted through | the same | `make scan-shift` | met |
+| Delayed simulations | every timing-check violation explained; outputs as without delays | not yet run on this layout | not yet run | `make delayed-sim` | open (not run) |
+| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; not yet run on this layout | the same | `make reset-bound`, checked by every delayed run | open (not run) |
+| Scan shift and capture with delays | every chain, the same bits as without delays | not yet run on this layout | not yet run | `make scan-delay` | open (not run) |
 | Reset state | no control output unknown | none on RTL or placed netlist | the same | `make four-state` | met |
-| Static IR drop | at most 3% per rail | 0.13% | 0.12% | sign-off ir | met |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, no wire above Metal5; the bond-pad pins are on TopMetal2 | the same | sign-off routing | open (tool) |
+| Static IR drop | at most 3% per rail | 0.13% | 0.11% | sign-off ir | met |
+| Routing | Metal1 to Metal5, no violation | 0 router violations; no signal wire or via above Metal5 on the final layout; the bond-pad pins are on TopMetal2 | the same | sign-off routing; `make top-layer` | open (tool) |
 | DRC | clean, density and fill rules included | 0 markers outside the kit's black boxes | the same GDS | sign-off drc | met |
 | LVS, equivalence, gate-level simulation, crossings, antennas, electrical, clocks, constraints | clean | pass | pass | sign-off | met |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | the same | sign-off coverage | met |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | the same | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | the same | sign-off mutants | met |
 
 At 165 MHz the worst setup path in func and bist is `fmt_ready` into its
 capture register, caught on the next `div2_clk` edge because the byte bus
-registers are clocked late as one group (record "Closure at 165 MHz"). At
-137.5 MHz it gains two core periods' difference, 2.424 ns, and the worst
-path of every mode but shift is the equalizer's last tree stage, which gains
-1.212 ns.
+registers are clocked late as one group (record "Closure at 165 MHz"), and
+in capture the detector's new output stage. At 137.5 MHz that stage is the
+worst path of every mode but shift.
 
 ## Closed and open
 
@@ -94,33 +94,33 @@ twelve runs at each grade), the memory fault model, constraints for the four
 modes at both grades, synthesis with equivalence proofs, scan with a shift
 simulation through every chain, 78 register clock gates, the clock trees
 with one SRAM delay chain a wrapper and one for the byte bus registers, the
-spare cell groups with their reach, routing with two repair stages on the
-extracted wiring, the sealed and filled GDS, the fill estimate on each mode's
-worst path at both grades, the glitch estimate, the delayed simulations at the slow and fast corners
-with every timing-check violation classed, the reset bound, the scan shift
-with delays, the hand-off views with the constraints of each grade, the integration and production test notes, and the power record
+spare cell groups with their reach, routing with three repair stages on the
+extracted wiring, the top layer check on the final layout, the sealed and
+filled GDS, the fill estimate on each mode's worst path at both grades, the
+glitch estimate, the delayed simulations at the slow and fast corners with
+every timing-check violation classed, the reset bound, the scan shift with
+delays, the hand-off views with the constraints of each grade, the
+integration and production test notes, and the power record
 (`runs/power.rst`).
 
 Open: the routing check's count of the bond pads, at both grades (a fault of
-the check, with the floorplan check standing in). Fill is not in sign-off's
-parasitics; its estimate is the flow's. Glitch power is not in sign-off's
-power, whose activity comes from a simulation without cell delays; the
-project's estimate adds 4.01 mW at 165 MHz. The two
-survivors of the mutants draw (a track read enable stuck at 1, and the
-self-test clock enable without reset) change no pin of the chip; unit
-benches catch both (`make units-fails`), but sign-off counts only the chip
-testbench, so they stay listed in `runs/mutants.rst`. 18 of 15,504 points of
-the RTL comparison rest on random cycles.
+the check; `make top-layer` stands in on the final layout, and on an ECO's
+in `make signoff-eco`). Fill is not in sign-off's parasitics; its estimate
+is the flow's. Glitch power is not in sign-off's power, whose activity comes
+from a simulation without cell delays. The two survivors of the mutants
+draw (a track read enable stuck at 1, and the self-test clock enable
+without reset) change no pin of the chip; unit benches catch both (`make
+units-fails`), but sign-off counts only the chip testbench, so they stay
+listed in `runs/mutants.rst`. 18 of 15,630 points of the RTL comparison
+rest on random cycles. The locked chip bench cannot take new runs, so the
+two mends of release 3.3 are tested by unit benches only. The
+`read_channel` bench accepts either outcome for a stop 31 to 39 samples
+after a head switch, because the reference model takes that head switch
+from a stop 34 samples in and the RTL from 35.
 
-The delayed simulations left these open (record "Release 3.2"):
+The delayed simulations left these open (records "Release 3.2" and
+"Release 3.3"):
 
-- The Viterbi detector emits the survivor of state 0 32 samples back, and
-  an alternating run longer than that decodes wrong with no code violation.
-  Random payloads reach one about once in 7 million bits after scrambling.
-  The bench run `bist` at 165 MHz meets one in the simulator of the delayed
-  runs, on the RTL and the netlist, with and without delays, since that
-  simulator draws other random payloads than sign-off's (design review R3,
-  pending row `viterbi_depth`).
 - The locked bench times `irq` and `servo_frame` at their pins against the
   clock edges in the runs `irq_polarity` and `pilot_frame`, which holds only
   without delays, and those runs then follow other paths. Their timing-check
@@ -137,7 +137,9 @@ The delayed simulations left these open (record "Release 3.2"):
   and the macros only at their pins.
 
 Earlier releases are described in `doc/release_notes.rst`, with the commands
-that rebuild them. Release 3.0 builds from `078828e`.
+that rebuild them. The metal-only ECO stages of release 2.1 run at `79ff938`
+(`make eco-final`, `make signoff-eco`); they stay in `eco/eco.mk`, outside
+the build and CI, for a later change.
 
 ## Use
 
@@ -151,6 +153,8 @@ that rebuild them. Release 3.0 builds from `078828e`.
     make spares      # spare cell groups on the placed design
     make spare-reach # every logic cell within 150 um of a spare group, around the strips
     make final       # clock trees, test-mode hold, routing, repair, fill, seal ring and GDS
+    make top-layer   # no signal wire or via above Metal5 on the final layout;
+                     # make top-layer-fails runs it on a planted wire
     make signoff     # the chip to GDS with the project's own checks, then every sign-off
                      # check of both grades side by side, the slack table of both, the
                      # fill estimate at each and the glitch estimate at 165 MHz
