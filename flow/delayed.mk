@@ -113,9 +113,12 @@ delayed-sim: $(delayed_all) $(DELAYED_BUILD)/reset/slow.tsv $(DELAYED_BUILD)/res
 	    --tester-tests $(DELAYED_TESTER_TESTS) --out $(DELAYED_BUILD)/table
 
 # The table must fail on a run whose SDF has one leaf buffer of the core_clk
-# tree 2.5 ns slower, and on a trace with one byte bus strobe changed.
+# tree 2.5 ns slower, and on a trace with one byte bus strobe changed. The
+# leaf is one of this layout that clocks channel A's FIFO outputs, so that
+# setup checks fire there; a leaf under registers that only see their own
+# leaf's data makes bench errors and no violation.
 DELAYED_PLANTED := $(DELAYED_BUILD)/planted
-DELAYED_PLANT_BUFFER := clkbuf_leaf_59__00298_
+DELAYED_PLANT_BUFFER := clkbuf_leaf_27__00298_
 
 $(DELAYED_PLANTED)/weaverbird.sdf: $(DELAYED_BUILD)/sdf/slow/weaverbird.sdf flow/plant_sdf.py
 	@mkdir -p $(@D)

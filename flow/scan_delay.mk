@@ -85,11 +85,12 @@ scan-delay-fails: $(SCAN_DELAY_BUILD)/fast-165/zero/summary.txt tests/scan_delay
 	sed '$$d' $(SCAN_DELAY_BUILD)/fast-165/zero/bits.txt > $(SCAN_DELAY_BAD)/short.txt
 	! $(SCAN_DELAY_COMPARE) $(SCAN_DELAY_BAD)/short.txt $(SCAN_DELAY_BUILD)/fast-165/zero/bits.txt > $(SCAN_DELAY_BAD)/short.log 2>&1
 	cat $(SCAN_DELAY_BAD)/short.log
-	grep "^chain 3: 2347 bits delayed against 2348 without delays" $(SCAN_DELAY_BAD)/short.log
+	awk '/^chain 3: [0-9]+ bits delayed against [0-9]+ without delays/ { found = $$3 + 1 == $$7 } END { exit !found }' \
+	    $(SCAN_DELAY_BAD)/short.log
 	awk '$$2 >= 0 { $$3 = "x" } { print }' $(SCAN_DELAY_BUILD)/fast-165/zero/bits.txt > $(SCAN_DELAY_BAD)/unknown.txt
 	! $(SCAN_DELAY_COMPARE) $(SCAN_DELAY_BAD)/unknown.txt $(SCAN_DELAY_BAD)/unknown.txt > $(SCAN_DELAY_BAD)/unknown.log 2>&1
 	cat $(SCAN_DELAY_BAD)/unknown.log
-	grep "^chain 0: the response of the run delayed is constant or unknown: {'x': 1174}" $(SCAN_DELAY_BAD)/unknown.log
+	grep -E "^chain 0: the response of the run delayed is constant or unknown: \{'x': [0-9]+\}" $(SCAN_DELAY_BAD)/unknown.log
 	grep "^scan delay compare: FAIL, 4 of 4 chains" $(SCAN_DELAY_BAD)/unknown.log
 
 # a delayed run must fail on an SDF that names a cell the netlist lacks
