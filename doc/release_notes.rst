@@ -18,7 +18,10 @@ The test hold repair of the flow reads the shift constraints at the core
 period, and a stage after it repairs setup with the capture constraints, so
 that hold padding in test mode keeps capture's setup. The check that stands
 in for sign-off's routing layer item reads the final layout, and an ECO's,
-instead of the placed design. The run record is "Release 3.3".
+instead of the placed design. The delayed simulations found that head B's
+half of a track can be sent ahead of head A's when the two channels' head
+switch markers cross a core cycle apart, which stays open. The run record
+is "Release 3.3".
 
 Release 3.2
 -----------

@@ -99,3 +99,104 @@ The worst func path is ``fmt_ready`` into its capture register, as in
 release 3.0, and the worst capture path the detector's new output stage
 (``path_metric[5][0]`` to ``out_bit``, channel B), which at 137.5 MHz is
 the worst path of func, bist and capture (+1.617 ns).
+
+Recording run
+-------------
+
+``make signoff SIGNOFF_FLAGS=--record`` from clean checkouts of
+``0520290``, the two grades side by side in two checkouts of that commit
+sharing one build folder, so that each wrote its own rows of
+``runs/signoff.csv``::
+
+    OPEN  routing      5 of 6 items passed, 1128 s
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN weaverbird (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN weaverbird-137 (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
+
+Its ``make signoff-after`` stopped on the planted fault of the delayed scan
+simulation, which grepped for the cell count of the release 3.2 netlist.
+
+Release run
+-----------
+
+Release 3.3 is commit ``5b4c11d``. The release run was a plain ``make
+signoff`` from a clean clone of that commit beside the locked files, with
+an empty build folder. The sign-off runs ended 43 minutes after the start::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird-137 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+
+The project's checks passed before them (top layer, clock offset 1.179 ns
+slow and 0.507 ns fast, scan shift, four-state, pad list, spare reach
+138.0 um, shift exception, each with its planted fault). After them the fill
+estimate, the glitch estimate, the delayed scan simulation and the planted
+faults of all three passed, and ``make signoff`` ended in an error on the
+delayed simulations.
+
+.. list-table:: Estimates of the release run (flow's and project's, not sign-off)
+   :header-rows: 1
+
+   * - Estimate
+     - 165 MHz
+     - 137.5 MHz
+   * - fill: slack left, func and bist
+     - +0.306 ns (loss 0.093)
+     - +1.607 ns (loss 0.009)
+   * - fill: capture
+     - +0.395 ns (loss 0.009)
+     - +1.607 ns
+   * - fill: shift
+     - +1.237 ns (loss 0.282)
+     - +1.237 ns
+   * - glitch power over one pilot window, typical corner
+     - 4.36 mW (core 31.57 + 4.36 = 35.93 mW, goal 36.0)
+     - not estimated
+   * - delayed scan shift and capture
+     - 9,480 bits equal at slow and fast, 0 violations
+     - 9,480 bits equal at slow
+
+The glitch estimate rose from 4.01 mW, nearly all of it in the detector
+(2.24 mW against 2.09) and the equalizer (1.31 against 1.20), and leaves
+0.07 mW to the goal.
+
+Delayed simulations
+-------------------
+
+Every violation of the 38 delayed runs is a synchronizer first stage or a
+check while ``rst_n`` is low (slow 165 MHz 15,350 and 590, slow 137.5 MHz
+13,421 and 1,152, fast 165 MHz 5,482 and 84), and none is outside the
+classes. The timer's slowest output after the fall of ``rst_n`` is
+``fmt_valid`` at 13.197 ns (slow, 10 pF), under the stated 16 ns, and the
+runs saw 12.31 to 12.52 ns. ``bist`` at 165 MHz now passes at both corners.
+``test_mode`` and ``pilot_frame`` are the bench findings of release 3.2.
+
+One run failed. ``slow-165/head_switch`` sent head B's half of the track
+after a head switch in mid-block at an ``afe_clk`` of 50 ns ahead of head
+A's::
+
+    ERROR 1012267.321 ns: byte 0 of block 0, head 0, track 5: c0, expected 80 (missing)
+    FAIL: slow-165/head_switch: fmt epoch 1: first difference at edge 83483 1111000000 against edge 83483 1110000000
+
+The same run with a monitor on the two track buffers' handover registers
+showed where the order was lost. At each of the run's other head switches
+the two handovers came on one edge, 61 ps apart. At this one head B's came
+at 1012195.780 ns and head A's at 1012201.903 ns, a core cycle later. The
+streamer queues halves in the cycle in which their handovers arrive, and
+each channel's marker crosses from ``afe_clk`` through its own FIFO, whose
+write pointer synchronizers can resolve a cycle apart. The interface sends
+head A first where both heads end on the same head switch, so this is a
+fault of the design that the release 3.2 layout did not show by chance of
+its delays. It is listed as the project's pending row ``halves_order``. A
+mend changes the streamer and the layout, and was not made in this
+release.
+
+Not run or not checked
+----------------------
+
+The hand-off views were not written for this layout (``make handoff``).
+The two mends are tested by unit benches, because the locked chip bench
+takes no new runs. The ``read_channel`` bench accepts either outcome for a
+stop 31 to 39 samples after a head switch, because the reference model
+takes that head switch from a stop 34 samples in and the RTL from 35.

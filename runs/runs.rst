@@ -388,3 +388,48 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 52.9% (utilization check)
      - release_3.2
+   * - 3.3, first layout of the new RTL, release 3.2 flow
+     - sign-off slack, routed
+     - -0.118 (capture, FIFO entry behind test hold padding)
+     -
+     - +0.128 (fast)
+     -
+     - 0
+     - 49.8% placed (floorplan check; 49.5% in 3.2)
+     - release_3.3
+   * - 3.3, with the capture repair stage
+     - sign-off slack, routed
+     - +0.043 (capture)
+     -
+     - +0.128 (fast)
+     -
+     - 0
+     - 49.8% placed
+     - release_3.3
+   * - 3.3, test hold repair at the core period
+     - sign-off slack, routed
+     - +0.399 (func), capture +0.405
+     -
+     - +0.128 (fast)
+     -
+     - 0
+     - 49.8% placed
+     - release_3.3
+   * - release 3.3, recording run of 0520290, both grades
+     - sign-off
+     - +0.399 and +1.617
+     - 0.00
+     - +0.128 (fast)
+     -
+     - 0
+     - 27,032 logic cells
+     - release_3.3
+   * - release 3.3, whole run of 5b4c11d, both grades, with the delayed simulations
+     - sign-off; delayed simulations
+     - +0.399 and +1.617
+     - 0.00
+     - +0.128 (fast)
+     -
+     - 0
+     - 27,032 logic cells
+     - release_3.3

@@ -25,24 +25,27 @@ core period of the constraints and the bench period.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The recording run of commit `0520290`,
-the layout of this release, from a clean checkout with `SIGNOFF_FLAGS=--record`
-(the two grades side by side in two checkouts of that commit sharing one
-build folder), ends SIGNOFF OPEN for both configurations with one open check
-each: the routing check counts the bond pads of the 42 signal pads as nets
-above Metal5, which is a fault of the check. Every other check passes, DRC,
-LVS, mutants and timing in all four modes at all three corners at both
-grades among them. The record check was not applied, since that run wrote
-`runs/signoff.csv`. Its estimates and delayed simulations stopped on a
-planted-fault check that expected the cell count of the earlier layout,
-mended since, so they have not yet been run on this layout.
-`signoff/pending` lists the open item and the project's own open row, the
-scan capture one core period after the last shift.
+The design is **not signed off**. The release run of commit `5b4c11d`, a
+plain `make signoff` from a clean checkout, ends SIGNOFF OPEN for both
+configurations, with the record check passing (19 of 19, against the
+figures that the recording run of `0520290`, the same layout, wrote) and
+one open check each: the routing check counts the bond pads of the 42
+signal pads as nets above Metal5, which is a fault of the check. Every other
+check passes, DRC, LVS, mutants and timing in all four modes at all three
+corners at both grades among them. The project's checks, the fill and
+glitch estimates and the delayed scan simulations passed, but `make
+signoff` then ended in an error: the delayed simulation of the bench run
+`head_switch` at the slow corner at 165 MHz sent head B's half of one track
+ahead of head A's, against the interface's order (pending row
+`halves_order`). `signoff/pending` lists the open item and the project's
+own open rows, that order and the scan capture one core period after the
+last shift.
 
 ## Targets
 
-Figures come from the recording run of commit `0520290` (recorded in
-`runs/release_3.3.rst` and `runs/signoff.csv`), from the bench runs named by
+Figures come from the release run of commit `5b4c11d` (recorded in
+`runs/release_3.3.rst`; its sign-off figures equal those that the recording
+run of `0520290` wrote to `runs/signoff.csv`), from the bench runs named by
 their `+test` plusarg, and from the records in `runs/`. Timing rests on the
 kit's Liberty views of the SRAM macros, and the metal fill, which lies in
 the GDS alone, is not in the extracted parasitics.
@@ -51,10 +54,10 @@ the GDS alone, is not in the extracted parasitics.
 |---|---|---|---|---|---|
 | Core clock, setup, every mode | the grade's period at 1.08 V, 125 C, 5% OCV, 220 ps | func and bist +0.399 ns, capture +0.405, shift +1.519 (slow) | func, bist and capture +1.617 ns, shift +1.519 (slow) | sign-off slack, routed | met |
 | Hold, every mode and corner | 50 ps uncertainty | least +0.128 ns (fast) | least +0.128 ns (fast) | sign-off slack | met |
-| Fill margin | every mode's worst setup path positive with the fill estimate | not yet run on this layout | not yet run | `make fill-timing` (the flow's estimate, not sign-off) | open (not run) |
+| Fill margin | every mode's worst setup path positive with the fill estimate | remains +0.306 ns func and bist, +0.395 capture, +1.237 shift | remains +1.607 ns func, bist and capture, +1.237 shift | `make fill-timing` (the flow's estimate, not sign-off) | met |
 | `fmt_ready` | captured on the next `div2_clk` edge | setup +0.399 ns | setup +2.823 ns | sign-off slack | met |
 | Core power | at most 36.0 mW on the workload | 31.57 mW (55.41 with the pads) | 28.29 mW (48.82 with the pads) | sign-off power, goal `core_power_mw` | met |
-| Core power with glitches | at most 36.0 mW | not yet run on this layout (31.57 mW without glitches) | not estimated (28.29 mW without glitches) | `make glitch-power` (the project's estimate, not sign-off) | open (not run) |
+| Core power with glitches | at most 36.0 mW | 35.93 mW: 31.57 and 4.36 mW of glitches over one pilot window | not estimated (28.29 mW without glitches) | `make glitch-power` in the release run (the project's estimate, not sign-off) | met, by 0.07 mW |
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 15.27 | 16.92 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | 5,140 | bench `bist` | met |
@@ -68,9 +71,9 @@ the GDS alone, is not in the extracted parasitics.
 | Die | square, set by the pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows | the same | sign-off goals | met |
 | Spare reach | every logic cell within 150 um of a group, around the strips | 138.0 um at most | the same | `make spare-reach` | met |
 | Scan chains | four, lengths within 5% | 1,184 and 1,185 flops, shifted through | the same | `make scan-shift` | met |
-| Delayed simulations | every timing-check violation explained; outputs as without delays | not yet run on this layout | not yet run | `make delayed-sim` | open (not run) |
-| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; not yet run on this layout | the same | `make reset-bound`, checked by every delayed run | open (not run) |
-| Scan shift and capture with delays | every chain, the same bits as without delays | not yet run on this layout | not yet run | `make scan-delay` | open (not run) |
+| Delayed simulations | every timing-check violation explained; outputs as without delays | 12 runs at slow and at fast: 0 violations outside the classes (synchronizer first stage, check while `rst_n` is low); `head_switch` at slow sends head B's half of one track ahead of head A's (below); `test_mode` and `pilot_frame` are bench findings; the other 19 pass | 12 runs at slow: 0 violations outside the classes; 10 pass, `test_mode` and `pilot_frame` bench findings | `make delayed-sim`, record "Release 3.3" | open (`halves_order`) |
+| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; timer 13.20 ns (`fmt_valid`, slow, 10 pF); 12.31 to 12.52 ns simulated at slow | the same | `make reset-bound`, checked by every delayed run | met |
+| Scan shift and capture with delays | every chain, the same bits as without delays | 9,480 bits equal at slow and fast, 0 violations | 9,480 bits equal at slow | `make scan-delay` | met |
 | Reset state | no control output unknown | none on RTL or placed netlist | the same | `make four-state` | met |
 | Static IR drop | at most 3% per rail | 0.13% | 0.11% | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations; no signal wire or via above Metal5 on the final layout; the bond-pad pins are on TopMetal2 | the same | sign-off routing; `make top-layer` | open (tool) |
@@ -99,8 +102,8 @@ extracted wiring, the top layer check on the final layout, the sealed and
 filled GDS, the fill estimate on each mode's worst path at both grades, the
 glitch estimate, the delayed simulations at the slow and fast corners with
 every timing-check violation classed, the reset bound, the scan shift with
-delays, the hand-off views with the constraints of each grade, the
-integration and production test notes, and the power record
+delays, the hand-off views with the constraints of each grade (written
+for release 3.1, not yet for this layout), the integration and production test notes, and the power record
 (`runs/power.rst`).
 
 Open: the routing check's count of the bond pads, at both grades (a fault of
@@ -120,6 +123,17 @@ from a stop 34 samples in and the RTL from 35.
 
 The delayed simulations left these open (records "Release 3.2" and
 "Release 3.3"):
+
+- The streamer queues finished halves in the cycle in which their
+  handovers arrive, and each channel's head switch marker crosses from
+  `afe_clk` in its own FIFO. With the slow corner's delays, a head switch in
+  mid-block at an `afe_clk` of 50 ns reached head B's writer one core cycle
+  before head A's (handovers 6.1 ns apart, against 61 ps at every other head
+  switch of the run), so head B's half of that track was sent first. The
+  interface sends head A first where both heads end on the same head
+  switch. The RTL, the run without delays and the other delayed runs keep
+  the order. A mend changes the streamer and the layout (pending row
+  `halves_order`).
 
 - The locked bench times `irq` and `servo_frame` at their pins against the
   clock edges in the runs `irq_polarity` and `pilot_frame`, which holds only
