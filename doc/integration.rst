@@ -432,16 +432,8 @@ and 28.29 mW at 137.5 MHz.
 Open items
 ----------
 
-The sign-off of each grade has one open item, and the delayed simulations
-one more. Neither changes the outline, the pads or the board timing.
-
-- The routing check counts the bond pad of each of the 42 signal pads, which
-  is on TopMetal2, as a signal net above Metal5. The project's top layer
-  check on the final layout finds no signal wire or via above Metal5, so
-  this is a fault of the check.
-
-- Where both heads end a track on the same head switch, head B's half can
-  be sent ahead of head A's when the two channels' head switch markers
-  cross from ``afe_clk`` a core cycle apart, which the delayed simulation
-  showed once at the slow corner. A formatter should take each half by the
-  head bit of its blocks' byte 0, not by its place in the order.
+The sign-off of each grade has one open item, which changes neither the
+outline, the pads nor the board timing. The routing check counts the bond
+pad of each of the 42 signal pads, which is on TopMetal2, as a signal net
+above Metal5. The project's top layer check on the final layout finds no
+signal wire or via above Metal5, so this is a fault of the check.

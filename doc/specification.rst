@@ -248,6 +248,17 @@ owner, the track macros never see two requesters. The table macro is shared:
 the writer's write goes first and the streamer's read repeats in the next
 cycle.
 
+The streamer queues the halves as they are handed over and sends them one
+after the other. Both heads' markers fall on the same FIFO entry, but each
+channel's write pointer crosses to ``core_clk`` through synchronizers of its
+own, and the constraints bound that crossing to one core period. The two
+channels can therefore take the marked entry up to two core cycles apart, in
+either order, and their handovers keep that distance. The streamer queues
+head B's half two core cycles after its handover, and head A's first where
+both are queued in one cycle, so head A's half of a head switch goes first
+wherever the clock edges fall. STREAMER_IDLE stays low while head B's half
+waits.
+
 Each macro sits in a wrapper placed at its pin edge. The wrapper registers
 every functional and self-test input and captures ``A_DOUT`` into a register
 with no logic in front of it, because the macro's clock-to-output time is

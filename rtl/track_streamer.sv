@@ -28,6 +28,34 @@ module track_streamer (
     output logic        idle
 );
 
+    // Head B's half is queued two core cycles after its handover, so that head
+    // A's half of the same head switch is queued first. Both markers fall on
+    // the same FIFO entry, but each channel's write pointer crosses to core_clk
+    // through synchronizers of its own. Each pointer change reaches them within
+    // one core period of the afe_clk edge (the crossing's bound in the
+    // constraints), so the two channels take it at most two core edges apart.
+    // The channels are alike from the FIFO on and keep that distance, so head
+    // A's handover comes at most two cycles after head B's, while a handover of
+    // another head switch is at least 4,096 afe_clk periods away. In a cycle
+    // with both, head A takes the entry first.
+    logic [1:0] b_wait;
+    logic [1:0] b_wait_half;
+    logic       b_queue;
+    logic       b_queue_half;
+
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            b_wait <= 2'b00;
+            b_wait_half <= 2'b00;
+        end else begin
+            b_wait <= {b_wait[0], b_handover};
+            b_wait_half <= {b_wait_half[0], b_handover_half};
+        end
+    end
+
+    assign b_queue = b_wait[1];
+    assign b_queue_half = b_wait_half[1];
+
     // queue of finished halves
     logic [3:0] queue_head;
     logic [3:0] queue_half;
@@ -49,12 +77,12 @@ module track_streamer (
                 if (a_handover && (write_pointer[1:0] == entry[1:0])) begin
                     queue_head[entry] <= 1'b0;
                     queue_half[entry] <= a_handover_half;
-                end else if (b_handover && (b_entry == entry[1:0])) begin
+                end else if (b_queue && (b_entry == entry[1:0])) begin
                     queue_head[entry] <= 1'b1;
-                    queue_half[entry] <= b_handover_half;
+                    queue_half[entry] <= b_queue_half;
                 end
             end
-            write_pointer <= write_pointer + {2'b00, a_handover} + {2'b00, b_handover};
+            write_pointer <= write_pointer + {2'b00, a_handover} + {2'b00, b_queue};
         end
     end
 
@@ -280,6 +308,6 @@ module track_streamer (
         end
     end
 
-    assign idle = (write_pointer == output_pointer) & ~stage_valid;
+    assign idle = (write_pointer == output_pointer) & ~stage_valid & (b_wait == 2'b00);
 
 endmodule
