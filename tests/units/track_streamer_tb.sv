@@ -134,12 +134,14 @@ module track_streamer_tb;
     int passed = 0;
     int failed = 0;
 
-    task automatic check(input bit condition, input string what);
+    task automatic check(input bit condition, input string what, input bit show = 1'b1);
         if (condition) begin
             passed++;
         end else begin
             failed++;
-            $display("FAIL at %0t: %s", $time, what);
+            if (show) begin
+                $display("FAIL at %0t: %s", $time, what);
+            end
         end
     endtask
 
@@ -172,6 +174,11 @@ module track_streamer_tb;
     int             releases = 0;
     int             same_cycle_handovers = 0;
     int             refused_table_reads = 0;
+    half_t          switched [$];
+    bit             pending_handovers [2][$];
+    int             handed = 0;
+
+    localparam int HALF_BYTES = 64 * 34;
 
     task automatic queue_half(input bit head, input bit half);
         expected_byte_t next;
@@ -196,15 +203,33 @@ module track_streamer_tb;
         halves_queued++;
     endtask
 
+    int core_cycles = 0;
+
     always @(posedge core_clk) begin
+        core_cycles++;
+
+        // the expected bytes are built in this process alone, because Verilator
+        // unrolls the loops of queue_half at every call site
+        while (switched.size() > 0) begin
+            half_t record;
+            record = switched.pop_front();
+            queue_half(record.head, record.half);
+        end
+
         if (core_rst_n) begin
             if (handover[0] && handover[1]) begin
                 same_cycle_handovers++;
             end
             for (int head = 0; head < 2; head++) begin
                 if (handover[head]) begin
-                    check(handover_half[head] == last_handed[head], $sformatf("head %0d handed half %0d over", head, handover_half[head]));
-                    queue_half(1'(head), handover_half[head]);
+                    handed++;
+                    if (pending_handovers[head].size() == 0) begin
+                        check(1'b0, $sformatf("head %0d handed half %0d over at no head switch", head, handover_half[head]));
+                    end else begin
+                        bit half;
+                        half = pending_handovers[head].pop_front();
+                        check(handover_half[head] == half, $sformatf("head %0d handed half %0d over, expected half %0d", head, handover_half[head], half));
+                    end
                 end
             end
             if (stream_table_read && !table_grant[stream_head]) begin
@@ -253,6 +278,8 @@ module track_streamer_tb;
     int  sweep_positions [34];
     int  received_in_half = 0;
     int  resumes = 0;
+    int  mismatch_half = -1;
+    int  half_mismatches = 0;
 
     task automatic drop_ready(input int hold);
         fmt_ready = 1'b0;
@@ -281,6 +308,7 @@ module track_streamer_tb;
     always @(posedge div2_clk) begin
         expected_byte_t front;
         bit got_byte;
+        bit match;
         got_byte = fmt_valid;
         edge_index++;
         check(!core_rst_n || !(fmt_block_start && !fmt_valid), "block start without a byte");
@@ -294,8 +322,19 @@ module track_streamer_tb;
                 check(1'b0, $sformatf("byte %h with none expected", fmt_data));
             end else begin
                 front = expected.pop_front();
-                check(fmt_data === front.data && fmt_block_start === front.start,
-                      $sformatf("byte %0d is %h start %b, expected %h start %b", received, fmt_data, fmt_block_start, front.data, front.start));
+                match = fmt_data === front.data && fmt_block_start === front.start;
+
+                // a half sent out of order fails most of its 2176 byte checks, so
+                // only the first four of each half are shown
+                if (!match) begin
+                    half_mismatches = (int'(front.half_id) == mismatch_half) ? half_mismatches + 1 : 1;
+                    mismatch_half = int'(front.half_id);
+                    if (half_mismatches == 5) begin
+                        $display("further bytes of half %0d that differ are counted but not shown", front.half_id);
+                    end
+                end
+                check(match, $sformatf("byte %0d is %h start %b, expected %h start %b", received, fmt_data, fmt_block_start, front.data, front.start),
+                      half_mismatches <= 4);
                 received_in_half = (expected.size() > 0 && expected[0].half_id == front.half_id) ? received_in_half + 1 : 0;
             end
             if (drop_edge >= 0 && edge_index - 1 > drop_edge && (raise_edge < 0 || edge_index - 1 <= raise_edge)) begin
@@ -353,6 +392,41 @@ module track_streamer_tb;
         endcase
     end
 
+    // STREAMER_IDLE against the bytes of the halves handed over
+    int launched = 0;
+    int busy_cycles = 0;
+    int idle_cycles = 0;
+    int lone_wait = 0;
+    int lone_wait_cycles = 0;
+
+    // div2_clk is high in the core cycle after its rising edge, so a byte
+    // counted here is the one just launched onto fmt_data
+    always @(negedge core_clk) begin
+        if (core_rst_n) begin
+            if (div2_clk && fmt_valid) begin
+                launched++;
+            end
+            if (launched < HALF_BYTES * handed) begin
+                busy_cycles++;
+                if (lone_wait > 0) begin
+                    lone_wait_cycles++;
+                end
+                check(!idle, $sformatf("idle with %0d bytes of handed halves not on fmt_data", HALF_BYTES * handed - launched));
+            end else if (received == HALF_BYTES * handed) begin
+                idle_cycles++;
+                check(idle, "idle low with every handed half sent");
+            end
+            if (lone_wait > 0) begin
+                lone_wait--;
+            end
+            if (handover[0]) begin
+                lone_wait = 0;
+            end else if (handover[1] && received == HALF_BYTES * handed) begin
+                lone_wait = 2;
+            end
+        end
+    end
+
     // writer side drivers, each head on its own signals
     task automatic cycle(input bit head);
         @(negedge core_clk);
@@ -370,18 +444,61 @@ module track_streamer_tb;
         block_close = 2'b00;
     endtask
 
-    task automatic switch_heads(input bit switch_a, input bit switch_b);
-        cycle_both();
+    task automatic raise_switch(input bit head);
+        writer_switch[head] = 1'b1;
+        if (owned_model[head]) begin
+            last_handed[head] = half_model[head];
+        end
+        half_model[head] = ~last_handed[head];
+    endtask
+
+    // offset is the number of core cycles from head A's switch to head B's
+    int paired_switches [2][5];
+    int last_switch_cycle = 0;
+
+    task automatic wait_spacing();
+        while (core_cycles - last_switch_cycle < 4096) begin
+            @(negedge core_clk);
+        end
+    endtask
+
+    task automatic switch_heads(input bit switch_a, input bit switch_b, input int offset = 0);
+        bit handing [2];
+        int first_slot;
+        int last_slot;
+        handing[0] = switch_a && owned_model[0];
+        handing[1] = switch_b && owned_model[1];
+
+        // both halves of one head switch go out head A first
         for (int head = 0; head < 2; head++) begin
-            if ((head == 0) ? switch_a : switch_b) begin
-                writer_switch[head] = 1'b1;
-                if (owned_model[head]) begin
-                    last_handed[head] = half_model[head];
-                end
-                half_model[head] = ~last_handed[head];
+            if (handing[head]) begin
+                half_t record;
+                record.head = 1'(head);
+                record.half = half_model[head];
+                switched.push_back(record);
+                pending_handovers[head].push_back(half_model[head]);
             end
         end
+        if (handing[0] && handing[1]) begin
+            paired_switches[ready_mode == READY_LOW][offset + 2]++;
+        end
+
+        first_slot = (offset < 0) ? offset : 0;
+        last_slot = (offset > 0) ? offset : 0;
+        for (int slot = first_slot; slot <= last_slot; slot++) begin
+            cycle_both();
+            if (switch_a && slot == 0) begin
+                raise_switch(1'b0);
+            end
+            if (switch_b && slot == offset) begin
+                raise_switch(1'b1);
+            end
+        end
+        last_switch_cycle = core_cycles;
         repeat (3) cycle_both();
+        for (int head = 0; head < 2; head++) begin
+            check(pending_handovers[head].size() == 0, $sformatf("head %0d handed its half over", head));
+        end
         for (int head = 0; head < 2; head++) begin
             if ((head == 0) ? switch_a : switch_b) begin
                 owned_model[head] = writer_owned[head];
@@ -460,6 +577,16 @@ module track_streamer_tb;
         check(halves.size() == 0, $sformatf("%s: %0d halves not released", what, halves.size()));
     endtask
 
+    task automatic wait_released(input string what);
+        int waited;
+        waited = 0;
+        while (halves.size() > 0 && waited < 200000) begin
+            @(negedge core_clk);
+            waited++;
+        end
+        check(halves.size() == 0, $sformatf("%s: %0d halves not released", what, halves.size()));
+    endtask
+
     initial begin
         int phase_start;
         int phase_edges;
@@ -477,6 +604,10 @@ module track_streamer_tb;
         end
         for (int position_index = 0; position_index < 34; position_index++) begin
             sweep_positions[position_index] = 0;
+        end
+        for (int offset_index = 0; offset_index < 5; offset_index++) begin
+            paired_switches[0][offset_index] = 0;
+            paired_switches[1][offset_index] = 0;
         end
 
         #1;
@@ -542,6 +673,73 @@ module track_streamer_tb;
         switch_heads(1'b1, 1'b1);
         wait_drained("random ready");
         check(refused_table_reads > 10, $sformatf("%0d table reads refused and repeated", refused_table_reads));
+
+        // head B switched up to two cycles either side of head A, fmt_ready high
+        ready_mode = READY_HIGH;
+        switch_heads(1'b1, 1'b1);
+        wait_drained("offsets at full rate, start");
+
+        // the first round switches on an empty streamer, the others at the last release
+        for (int round = 0; round < 3; round++) begin
+            for (int offset = -2; offset <= 2; offset++) begin
+                fork
+                    fill(1'b0, 11 + 5 * round + offset, 1'b0);
+                    fill(1'b1, 14 + 5 * round + offset, 1'b0);
+                join
+                if (round == 0) begin
+                    wait_drained($sformatf("offset %0d from an empty streamer", offset));
+                end else begin
+                    wait_released($sformatf("offset %0d behind the last release", offset));
+                end
+                wait_spacing();
+                switch_heads(1'b1, 1'b1, offset);
+            end
+        end
+        wait_drained("offsets at full rate");
+
+        // two head switches held with fmt_ready low, then sent
+        for (int index = 0; index < 5; index++) begin
+            int offsets [2];
+            int held_start;
+            offsets[0] = index - 2;
+            offsets[1] = (index + 2) % 5 - 2;
+            ready_mode = READY_LOW;
+            held_start = received;
+            for (int pass = 0; pass < 2; pass++) begin
+                fork
+                    fill(1'b0, 3 * index + 2 * pass, 1'b0);
+                    fill(1'b1, 3 * index + 2 * pass + 1, 1'b0);
+                join
+                wait_spacing();
+                switch_heads(1'b1, 1'b1, offsets[pass]);
+            end
+            check(!owned_model[0] && !owned_model[1], "both writers overflow behind four held halves");
+            repeat (40) @(negedge core_clk);
+            check(received == held_start, $sformatf("offsets %0d and %0d: no byte while fmt_ready is low", offsets[0], offsets[1]));
+            ready_mode = READY_HIGH;
+            wait_drained($sformatf("offsets %0d and %0d after fmt_ready rises", offsets[0], offsets[1]));
+            wait_spacing();
+            switch_heads(1'b1, 1'b1, offsets[0]);
+        end
+
+        // head B alone on an empty streamer, so that its half waits two cycles with nothing else queued
+        for (int index = 0; index < 3; index++) begin
+            fill(1'b1, 20 + index, 1'b0);
+            wait_drained("head B alone, before the switch");
+            wait_spacing();
+            switch_heads(1'b0, 1'b1);
+        end
+        wait_drained("head B alone");
+
+        $display("switches of both heads by offset of head B (-2 to +2): fmt_ready running %0d %0d %0d %0d %0d, fmt_ready held low %0d %0d %0d %0d %0d",
+                 paired_switches[0][0], paired_switches[0][1], paired_switches[0][2], paired_switches[0][3], paired_switches[0][4],
+                 paired_switches[1][0], paired_switches[1][1], paired_switches[1][2], paired_switches[1][3], paired_switches[1][4]);
+        for (int offset = -2; offset <= 2; offset++) begin
+            check(paired_switches[0][offset + 2] > 0, $sformatf("both heads handed over at offset %0d with fmt_ready running", offset));
+            check(paired_switches[1][offset + 2] > 0, $sformatf("both heads handed over at offset %0d with fmt_ready held low", offset));
+        end
+        $display("idle checked low in %0d cycles (%0d with head B's half waiting alone) and high in %0d", busy_cycles, lone_wait_cycles, idle_cycles);
+        check(lone_wait_cycles > 0, "cycles with head B's half waiting alone");
 
         check(worst_after_drop <= 3, $sformatf("at most three bytes after fmt_ready falls (%0d)", worst_after_drop));
         check(drops > 300, $sformatf("%0d drops of fmt_ready", drops));
