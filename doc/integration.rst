@@ -429,6 +429,14 @@ as the interface chapter requires. The netlist has 42 more flops and the
 spare cells of release 3.0. The core draws 31.57 mW on the workload at 165 MHz
 and 28.29 mW at 137.5 MHz.
 
+Release 3.4 is a new layout with the outline, pads, pin order and board
+timing of release 3.0, so the pad list is unchanged. Where both heads end a
+track on the same head switch, head A's half is now sent first whatever the
+phase of ``afe_clk``, as the interface chapter states, so a formatter can
+take the halves by their place in the order. A half of head B alone starts
+two core cycles later than before. The core draws 31.49 mW on the workload
+at 165 MHz and 28.22 mW at 137.5 MHz.
+
 Open items
 ----------
 

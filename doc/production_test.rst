@@ -32,32 +32,34 @@ not scan cells and are in no chain.
    * - 0
      - ``afe_a_sample[1]``
      - ``fmt_data[3]``
-     - 1,184
+     - 1,185
      - 1,184
    * - 1
      - ``afe_a_sample[0]``
      - ``fmt_data[2]``
-     - 1,185
-     - 1,184
+     - 1,186
+     - 1,186
    * - 2
      - ``afe_b_sample[1]``
      - ``fmt_data[1]``
-     - 1,184
-     - 1,184
+     - 1,185
+     - 1,185
    * - 3
      - ``afe_b_sample[0]``
      - ``fmt_data[0]``
-     - 1,185
-     - 1,185
+     - 1,186
+     - 1,186
 
-Chain 1 starts with the falling-edge ``spi_miso`` register, which takes the
+Chain 0 starts with the falling-edge ``spi_miso`` register, which takes the
 scan input at the falling edge of the cycle in which it is driven, so that
 chain needs one shift cycle fewer than its number of flops. The last flop of
 each chain is the ``fmt_data`` output register itself, so the scan output
-needs no multiplexer. The counts are those of release 3.3, 4,738 flops in
+needs no multiplexer. The counts are those of release 3.4, 4,742 flops in
 all, read from the placement log, which lists every chain from its scan
-input to its scan output. Release 3.3 has 42 flops more than release 3.0,
-the Viterbi detectors' full-depth survivors and output stages. The 71
+input to its scan output. Release 3.3 had 42 flops more than release 3.0,
+the Viterbi detectors' full-depth survivors and output stages, in chains
+of 1,184, 1,185, 1,184 and 1,185 flops, and release 3.4 adds the four
+flops that hold head B's handover in the streamer. The 71
 spare flops are on no chain: their data, scan and reset inputs are tied
 low, so they hold 0 in shift and capture and need no pattern. A chain that
 does not start with the falling-edge register starts on a flop of the
@@ -83,10 +85,10 @@ edge cannot meet both, and the delayed scan simulation shows it failing at
 the slow corner. The pattern therefore checks the logic, not its timing at
 the core clock, which sign-off times in capture mode at 6.0605 ns and
 7.2725 ns.
-A pattern takes 1,187 tester cycles: 1,185 shift cycles for the longest
+A pattern takes 1,188 tester cycles: 1,186 shift cycles for the longest
 chain, during which the previous pattern's response is unloaded, the cycle
 in which ``scan_en`` falls, and the capture cycle. At 25 MHz that is
-47.48 us a pattern, and a test set of N patterns takes (N + 1) x 1,185 shift
+47.52 us a pattern, and a test set of N patterns takes (N + 1) x 1,186 shift
 cycles plus 2N cycles for the capture.
 Hold ``rst_n`` high while shifting, and keep ``spi_cs_n`` high. The other
 inputs that carry no scan data may be held at any level.

@@ -1,6 +1,20 @@
 Release notes
 =============
 
+Release 3.4
+-----------
+
+Release 3.4 is a new layout of the whole chip for one mend of the RTL, on
+the floorplan, pad ring, pin order, memories and modes of release 3.0. Each
+channel's FIFO write pointer crosses to ``core_clk`` through synchronizers
+of its own, so the two heads' handovers of one head switch can reach the
+streamer up to two core cycles apart, and head B's half was sent first when
+head B's came earlier. The streamer now queues head B's half two core
+cycles after its handover, so head A's half of a head switch goes first in
+every case, and STREAMER_IDLE stays low while head B's half waits. The chip
+has four more flops, and its chains are 1,185 and 1,186 flops long, so a
+scan pattern takes 1,188 tester cycles. The run record is "Release 3.4".
+
 Release 3.3
 -----------
 

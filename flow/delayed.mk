@@ -118,7 +118,7 @@ delayed-sim: $(delayed_all) $(DELAYED_BUILD)/reset/slow.tsv $(DELAYED_BUILD)/res
 # setup checks fire there; a leaf under registers that only see their own
 # leaf's data makes bench errors and no violation.
 DELAYED_PLANTED := $(DELAYED_BUILD)/planted
-DELAYED_PLANT_BUFFER := clkbuf_leaf_27__00298_
+DELAYED_PLANT_BUFFER := clkbuf_leaf_93__00298_
 
 $(DELAYED_PLANTED)/weaverbird.sdf: $(DELAYED_BUILD)/sdf/slow/weaverbird.sdf flow/plant_sdf.py
 	@mkdir -p $(@D)

@@ -433,3 +433,21 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 27,032 logic cells
      - release_3.3
+   * - 3.4, streamer wait for head B
+     - sign-off slack, routed
+     - +0.357 (func), capture +0.153
+     -
+     - +0.128 (fast)
+     -
+     - 0
+     - 26,927 logic cells
+     - release_3.4
+   * - release 3.4, recording run of 9fcb79a, both grades
+     - sign-off; delayed simulations
+     - +0.153 and +1.063
+     - 0.00
+     - +0.128 (fast)
+     -
+     - 0
+     - 26,927 logic cells
+     - release_3.4

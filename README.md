@@ -11,13 +11,10 @@ each head sends the tracking error to the drum servo over a three-wire link.
 The chip holds about 27,000 logic cells and ten SRAM macros in a ring of 58
 pads, and is configured over an SPI register port.
 
-Release 3.3 is a new layout of the whole chip for two mends of the RTL. The
-Viterbi detector emits the oldest bit of the survivor of the state with the
-least path metric, so an alternating run longer than the survivor memory
-is no longer decoded inverted, and a channel's equalizer, detector and
-framer are cleared as it stops, so a head switch marker held at the stop no
-longer takes a half after the enable. The check that stands in for
-sign-off's routing layer item now reads the final layout. The floorplan,
+Release 3.4 is a new layout of the whole chip for one mend of the RTL. The
+streamer queues head B's finished half two core cycles after its handover,
+so head A's half goes first where both heads end a track on the same head
+switch, however the two channels' FIFO crossings resolve. The floorplan,
 pad ring, pin order, memories and modes are those of release 3.0. Both
 grades are signed off on the one layout: 165 MHz as `weaverbird` and
 137.5 MHz as `weaverbird-137`, which differ only in the locked limits, the
@@ -25,55 +22,52 @@ core period of the constraints and the bench period.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The release run of commit `5b4c11d`, a
-plain `make signoff` from a clean checkout, ends SIGNOFF OPEN for both
-configurations, with the record check passing (19 of 19, against the
-figures that the recording run of `0520290`, the same layout, wrote) and
-one open check each: the routing check counts the bond pads of the 42
-signal pads as nets above Metal5, which is a fault of the check. Every other
-check passes, DRC, LVS, mutants and timing in all four modes at all three
-corners at both grades among them. The project's checks, the fill and
-glitch estimates and the delayed scan simulations passed, but `make
-signoff` then ended in an error: the delayed simulation of the bench run
-`head_switch` at the slow corner at 165 MHz sent head B's half of one track
-ahead of head A's, against the interface's order (pending row
-`halves_order`). `signoff/pending` lists the open item and the project's
-own open rows, that order and the scan capture one core period after the
-last shift.
+The design is **not signed off**. The recording run of commit `9fcb79a`
+(`make signoff` with `--record`, the layout of this release) ends SIGNOFF
+OPEN for both configurations with one open check each: the routing check
+counts the bond pads of the 42 signal pads as nets above Metal5, which is a
+fault of the check. Every other check passes, DRC, LVS, mutants and timing
+in all four modes at all three corners at both grades among them. The
+project's checks, the fill and glitch estimates, the 38 delayed simulations
+and the delayed scan simulations passed on that layout, `head_switch` at
+the slow corner among them. `signoff/pending` lists the open item and the
+project's own open row, the scan capture one core period after the last
+shift.
 
 ## Targets
 
-Figures come from the release run of commit `5b4c11d` (recorded in
-`runs/release_3.3.rst`; its sign-off figures equal those that the recording
-run of `0520290` wrote to `runs/signoff.csv`), from the bench runs named by
-their `+test` plusarg, and from the records in `runs/`. Timing rests on the
+Figures come from the recording run of commit `9fcb79a` and the project's
+checks and estimates on its build (recorded in `runs/release_3.4.rst`; the
+sign-off figures are those written to `runs/signoff.csv`), from the bench
+runs named by their `+test` plusarg, and from the records in `runs/`. Timing rests on the
 kit's Liberty views of the SRAM macros, and the metal fill, which lies in
 the GDS alone, is not in the extracted parasitics.
 
 | Target | Required | 165 MHz | 137.5 MHz | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup, every mode | the grade's period at 1.08 V, 125 C, 5% OCV, 220 ps | func and bist +0.399 ns, capture +0.405, shift +1.519 (slow) | func, bist and capture +1.617 ns, shift +1.519 (slow) | sign-off slack, routed | met |
+| Core clock, setup, every mode | the grade's period at 1.08 V, 125 C, 5% OCV, 220 ps | func and bist +0.357 ns, capture +0.153, shift +1.063 (slow) | func and bist +1.569 ns, capture +1.365, shift +1.063 (slow) | sign-off slack, routed | met |
 | Hold, every mode and corner | 50 ps uncertainty | least +0.128 ns (fast) | least +0.128 ns (fast) | sign-off slack | met |
-| Fill margin | every mode's worst setup path positive with the fill estimate | remains +0.306 ns func and bist, +0.395 capture, +1.237 shift | remains +1.607 ns func, bist and capture, +1.237 shift | `make fill-timing` (the flow's estimate, not sign-off) | met |
-| `fmt_ready` | captured on the next `div2_clk` edge | setup +0.399 ns | setup +2.823 ns | sign-off slack | met |
-| Core power | at most 36.0 mW on the workload | 31.57 mW (55.41 with the pads) | 28.29 mW (48.82 with the pads) | sign-off power, goal `core_power_mw` | met |
-| Core power with glitches | at most 36.0 mW | 35.93 mW: 31.57 and 4.36 mW of glitches over one pilot window | not estimated (28.29 mW without glitches) | `make glitch-power` in the release run (the project's estimate, not sign-off) | met, by 0.07 mW |
+| Fill margin | every mode's worst setup path positive with the fill estimate | remains +0.022 ns func and bist, +0.116 capture, +0.830 shift | remains +1.234 ns func and bist, +1.328 capture, +0.830 shift | `make fill-timing` (the flow's estimate, not sign-off) | met, by 0.022 ns at 165 MHz |
+| `fmt_ready` | captured on the next `div2_clk` edge | setup +0.369 ns | setup +2.793 ns | sign-off slack | met |
+| Core power | at most 36.0 mW on the workload | 31.49 mW (55.33 with the pads) | 28.22 mW (48.75 with the pads) | sign-off power, goal `core_power_mw` | met |
+| Core power with glitches | at most 36.0 mW | 35.74 mW: 31.49 and 4.26 mW of glitches over one pilot window | not estimated (28.22 mW without glitches) | `make glitch-power` (the project's estimate, not sign-off) | met, by 0.26 mW |
 | Byte bus drain | at most 2.0 core cycles a byte | 2.000 | 2.000 | bench `workload` | met |
 | Servo latency | at most 26 core cycles | 15.27 | 16.92 | bench `workload` | met |
 | Self-test length | under 12,000 cycles | 5,140 | 5,140 | bench `bist` | met |
 | Self-test report | pass or fail for each macro over SPI | BIST_RESULT 0x020C with three planted faults, twice | the same | bench `bist_fault` | met |
 | Interrupt polarity | IRQ_LOW sets `irq` active low, one core cycle after the write | every case to the cycle | the same | bench `irq_polarity` | met |
 | Pilot frame interrupt | PILOT_FRAME and PILOT_MISSED onto `irq` by enable | set once a frame over six windows | the same | bench `pilot_frame` | met |
+| Order of halves | head A first where both heads end on the same head switch | head B's handover 2 and 1 cycles before, with and 1 and 2 cycles after head A's: head A first every time; `head_switch` with delays passes | the same RTL | `track_streamer` unit bench; `make delayed-sim` | met |
 | Alternating runs | every block delivered whole with its recorded payload | runs of 30 to 34 and 40 to 90 code bits decoded exactly | the same RTL | detector unit bench, model check `detector_alternating_runs` | met |
 | Channel stop | a channel enabled again in mid-track writes nothing until the next head switch | stops 0 to 40 samples into a track, 43 enables, nothing written | the same RTL | `read_channel` unit bench, 14 and 6 taps | met |
-| SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.179 ns slow, 0.507 ns fast | the same layout | `make clock-offset` | met |
-| Size | about 31,000 cells | 27,032 logic cells | the same netlist | size check; record "Sizing the equalizer" | met |
+| SRAM clock offset | at least 0.75 ns slow, 0.35 ns fast | 1.298 ns slow, 0.557 ns fast | the same layout | `make clock-offset` | met |
+| Size | about 31,000 cells | 26,927 logic cells | the same netlist | size check; record "Sizing the equalizer" | met |
 | Die | square, set by the pad rows or 53% utilization; at most 4,674,244 um2 | 2,162 um, set by the pad rows | the same | sign-off goals | met |
-| Spare reach | every logic cell within 150 um of a group, around the strips | 138.0 um at most | the same | `make spare-reach` | met |
-| Scan chains | four, lengths within 5% | 1,184 and 1,185 flops, shifted through | the same | `make scan-shift` | met |
-| Delayed simulations | every timing-check violation explained; outputs as without delays | 12 runs at slow and at fast: 0 violations outside the classes (synchronizer first stage, check while `rst_n` is low); `head_switch` at slow sends head B's half of one track ahead of head A's (below); `test_mode` and `pilot_frame` are bench findings; the other 19 pass | 12 runs at slow: 0 violations outside the classes; 10 pass, `test_mode` and `pilot_frame` bench findings | `make delayed-sim`, record "Release 3.3" | open (`halves_order`) |
-| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; timer 13.20 ns (`fmt_valid`, slow, 10 pF); 12.31 to 12.52 ns simulated at slow | the same | `make reset-bound`, checked by every delayed run | met |
-| Scan shift and capture with delays | every chain, the same bits as without delays | 9,480 bits equal at slow and fast, 0 violations | 9,480 bits equal at slow | `make scan-delay` | met |
+| Spare reach | every logic cell within 150 um of a group, around the strips | 140.0 um at most | the same | `make spare-reach` | met |
+| Scan chains | four, lengths within 5% | 1,185 and 1,186 flops, shifted through | the same | `make scan-shift` | met |
+| Delayed simulations | every timing-check violation explained; outputs as without delays | 12 runs at slow and at fast: 0 violations outside the classes (synchronizer first stage, check while `rst_n` is low); `test_mode` and `pilot_frame` are bench findings; the other 20 pass | 12 runs at slow: 0 violations outside the classes; 10 pass, `test_mode` and `pilot_frame` bench findings | `make delayed-sim`, record "Release 3.4" | met, bench findings listed |
+| Reset to outputs | every output at its reset value within the stated bound | 16 ns stated; timer 13.40 ns (`servo_data`, slow, 10 pF); 12.49 to 12.71 ns simulated at slow | the same | `make reset-bound`, checked by every delayed run | met |
+| Scan shift and capture with delays | every chain, the same bits as without delays | 9,488 bits equal at slow and fast, 0 violations | 9,488 bits equal at slow | `make scan-delay` | met |
 | Reset state | no control output unknown | none on RTL or placed netlist | the same | `make four-state` | met |
 | Static IR drop | at most 3% per rail | 0.13% | 0.11% | sign-off ir | met |
 | Routing | Metal1 to Metal5, no violation | 0 router violations; no signal wire or via above Metal5 on the final layout; the bond-pad pins are on TopMetal2 | the same | sign-off routing; `make top-layer` | open (tool) |
@@ -82,11 +76,13 @@ the GDS alone, is not in the extracted parasitics.
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.2% of branches | the same | sign-off coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 20 of 20 | the same | sign-off mutants | met |
 
-At 165 MHz the worst setup path in func and bist is `fmt_ready` into its
+The worst setup path in func and bist, at both grades, is the self-test
+compare of one of head A's track wrappers into its fail flag, and the fill
+estimate takes 0.335 ns of its 0.357 ns at 165 MHz. In capture it is the
+SPI port's bit counter into its request register. `fmt_ready` into its
 capture register, caught on the next `div2_clk` edge because the byte bus
-registers are clocked late as one group (record "Closure at 165 MHz"), and
-in capture the detector's new output stage. At 137.5 MHz that stage is the
-worst path of every mode but shift.
+registers are clocked late as one group (record "Closure at 165 MHz"),
+keeps +0.369 ns.
 
 ## Closed and open
 
@@ -103,8 +99,8 @@ filled GDS, the fill estimate on each mode's worst path at both grades, the
 glitch estimate, the delayed simulations at the slow and fast corners with
 every timing-check violation classed, the reset bound, the scan shift with
 delays, the hand-off views with the constraints of each grade (written
-for release 3.1, not yet for this layout), the integration and production test notes, and the power record
-(`runs/power.rst`).
+for release 3.1, not yet for this layout), the integration and production
+test notes, and the power record (`runs/power.rst`).
 
 Open: the routing check's count of the bond pads, at both grades (a fault of
 the check; `make top-layer` stands in on the final layout, and on an ECO's
@@ -114,26 +110,19 @@ from a simulation without cell delays. The two survivors of the mutants
 draw (a track read enable stuck at 1, and the self-test clock enable
 without reset) change no pin of the chip; unit benches catch both (`make
 units-fails`), but sign-off counts only the chip testbench, so they stay
-listed in `runs/mutants.rst`. 18 of 15,630 points of the RTL comparison
+listed in `runs/mutants.rst`. 18 of 15,642 points of the RTL comparison
 rest on random cycles. The locked chip bench cannot take new runs, so the
-two mends of release 3.3 are tested by unit benches only. The
+two mends of release 3.3 and the order of halves of release 3.4 are tested
+by unit benches only; the streamer's two-cycle wait rests on the crossing's
+bound of one core period, which sign-off checks, and no simulation models a
+synchronizer that resolves late. The fill estimate leaves 0.022 ns on the
+worst func path at 165 MHz and looks at each mode's worst path alone. The
 `read_channel` bench accepts either outcome for a stop 31 to 39 samples
 after a head switch, because the reference model takes that head switch
 from a stop 34 samples in and the RTL from 35.
 
-The delayed simulations left these open (records "Release 3.2" and
-"Release 3.3"):
-
-- The streamer queues finished halves in the cycle in which their
-  handovers arrive, and each channel's head switch marker crosses from
-  `afe_clk` in its own FIFO. With the slow corner's delays, a head switch in
-  mid-block at an `afe_clk` of 50 ns reached head B's writer one core cycle
-  before head A's (handovers 6.1 ns apart, against 61 ps at every other head
-  switch of the run), so head B's half of that track was sent first. The
-  interface sends head A first where both heads end on the same head
-  switch. The RTL, the run without delays and the other delayed runs keep
-  the order. A mend changes the streamer and the layout (pending row
-  `halves_order`).
+The delayed simulations left these open (records "Release 3.2" to
+"Release 3.4"):
 
 - The locked bench times `irq` and `servo_frame` at their pins against the
   clock edges in the runs `irq_polarity` and `pilot_frame`, which holds only
