@@ -165,6 +165,26 @@ clocks ``out_valid`` and ``out_marker`` was taken
 
     FAIL: slow-165/bist_fault: 14 violations outside the explained classes
 
+Release run
+-----------
+
+Release 3.4 is commit ``ab17185``. The release run was a plain ``make
+signoff`` from a clean clone of that commit beside the locked files, with
+an empty build folder, and it ended without error after 56 min 31 s::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN weaverbird-137 (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+    delayed simulations: 38 runs, every violation explained, 6 bench findings listed
+
+Its final DEF and GDS equal those of the recording run byte for byte, and
+every figure above, from the project's checks to the glitch estimate and
+the delayed runs, came out the same. The routing item still counts the 42
+bond-pad pins (``fail top_layer: 42 nets above Metal5``), at version 1.6d.
+CI (``.ci/run`` from a fresh clone with an empty home folder) passed at
+``ab17185`` in 486 s.
+
 Not run or not checked
 ----------------------
 

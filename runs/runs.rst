@@ -451,3 +451,12 @@ over the core. Records of the runs are in the files named in the last column.
      - 0
      - 26,927 logic cells
      - release_3.4
+   * - release 3.4, whole run of ab17185, both grades, with the delayed simulations
+     - sign-off; delayed simulations
+     - +0.153 and +1.063
+     - 0.00
+     - +0.128 (fast)
+     -
+     - 0
+     - 26,927 logic cells
+     - release_3.4

@@ -22,24 +22,26 @@ core period of the constraints and the bench period.
 
 <img src="runs/routed.png" width="360" alt="routed chip">
 
-The design is **not signed off**. The recording run of commit `9fcb79a`
-(`make signoff` with `--record`, the layout of this release) ends SIGNOFF
-OPEN for both configurations with one open check each: the routing check
-counts the bond pads of the 42 signal pads as nets above Metal5, which is a
-fault of the check. Every other check passes, DRC, LVS, mutants and timing
-in all four modes at all three corners at both grades among them. The
-project's checks, the fill and glitch estimates, the 38 delayed simulations
-and the delayed scan simulations passed on that layout, `head_switch` at
-the slow corner among them. `signoff/pending` lists the open item and the
+The design is **not signed off**. The release run of commit `ab17185`, a
+plain `make signoff` from a clean checkout, ends SIGNOFF OPEN for both
+configurations, with the record check passing (19 of 19, against the
+figures that the recording run of `9fcb79a`, the same layout, wrote) and
+one open check each: the routing check counts the bond pads of the 42
+signal pads as nets above Metal5, which is a fault of the check. Every other
+check passes, DRC, LVS, mutants and timing in all four modes at all three
+corners at both grades among them. The project's checks, the fill and
+glitch estimates, the 38 delayed simulations and the delayed scan
+simulations passed, `head_switch` at every corner among them, and `make
+signoff` ended without error. `signoff/pending` lists the open item and the
 project's own open row, the scan capture one core period after the last
 shift.
 
 ## Targets
 
-Figures come from the recording run of commit `9fcb79a` and the project's
-checks and estimates on its build (recorded in `runs/release_3.4.rst`; the
-sign-off figures are those written to `runs/signoff.csv`), from the bench
-runs named by their `+test` plusarg, and from the records in `runs/`. Timing rests on the
+Figures come from the release run of commit `ab17185` (recorded in
+`runs/release_3.4.rst`; its sign-off figures equal those that the recording
+run of `9fcb79a` wrote to `runs/signoff.csv`), from the bench runs named by
+their `+test` plusarg, and from the records in `runs/`. Timing rests on the
 kit's Liberty views of the SRAM macros, and the metal fill, which lies in
 the GDS alone, is not in the extracted parasitics.
 
